@@ -13,7 +13,7 @@ OPENROAD = openroad -no_init -no_splash -exit
 LIBRARY = flow/settings.tcl flow/common.tcl
 CONSTRAINTS = constraints/func.sdc constraints/flow.sdc
 
-.PHONY: synth floorplan place_global place cts groute route finish flow signoff ci ci-place early check-floorplan check-floorplan-bad timing-func timing-shift clean-flow
+.PHONY: synth floorplan place_global place cts groute route eco finish flow signoff ci ci-place early check-floorplan check-floorplan-bad timing-func timing-shift clean-flow
 
 # Synthesis
 synth:
@@ -52,9 +52,21 @@ route: groute
 	$(STAGE) route --inputs $(BUILD)/groute.odb $(LIBRARY) $(CONSTRAINTS) flow/route.tcl \
 	  --outputs $(BUILD)/route.odb -- $(OPENROAD) flow/route.tcl
 
+# Post-route ECO in two rounds: extraction in a session of its own, then repair on those wires and routing of the
+# changed nets; each round extracts its result for the next
+ECO = --env SSB_ECO_FROM SSB_ECO_TO -- $(OPENROAD) flow/eco.tcl
+eco: route
+	SSB_EXTRACT_STAGE=route $(STAGE) route_rc --inputs $(BUILD)/route.odb $(LIBRARY) flow/eco_lib.tcl flow/extract.tcl --env SSB_EXTRACT_STAGE \
+	  --outputs $(BUILD)/route_rc_slow.spef $(BUILD)/route_rc_fast.spef -- $(OPENROAD) flow/extract.tcl
+	SSB_ECO_FROM=route SSB_ECO_TO=eco1 $(STAGE) eco1 --inputs $(BUILD)/route.odb $(BUILD)/route_rc_slow.spef \
+	  $(BUILD)/route_rc_fast.spef $(LIBRARY) flow/eco_lib.tcl $(CONSTRAINTS) flow/eco.tcl \
+	  --outputs $(BUILD)/eco1.odb $(BUILD)/eco1_rc_slow.spef $(BUILD)/eco1_rc_fast.spef $(ECO)
+	SSB_ECO_FROM=eco1 SSB_ECO_TO=eco $(STAGE) eco --inputs $(BUILD)/eco1.odb $(BUILD)/eco1_rc_slow.spef \
+	  $(BUILD)/eco1_rc_fast.spef $(LIBRARY) flow/eco_lib.tcl $(CONSTRAINTS) flow/eco.tcl --outputs $(BUILD)/eco.odb $(ECO)
+
 # Fill, final database, netlist, picture and GDS
-finish: route
-	$(STAGE) finish --inputs $(BUILD)/route.odb $(LIBRARY) $(CONSTRAINTS) flow/finish.tcl flow/stream.py \
+finish: eco
+	$(STAGE) finish --inputs $(BUILD)/eco.odb $(LIBRARY) flow/eco_lib.tcl $(CONSTRAINTS) flow/finish.tcl flow/stream.py \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/final.png -- $(OPENROAD) flow/finish.tcl
 
 flow: finish

@@ -1,6 +1,8 @@
 # Fill and hand-off views
 source flow/common.tcl
-open_stage route
+source flow/eco_lib.tcl
+set ::clock_tree_built 1
+open_stage eco
 set_propagated_clock [all_clocks]
 
 # Fill the rows with plain fillers, since the kit's decap cells break Metal1 spacing
@@ -11,13 +13,8 @@ check_placement -verbose
 # Write the database before extraction, which drops the router's patches, then report timing on the extracted wires
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/final.spef
-}
-report_stage final [list "timing on extracted parasitics"]
+extract_corners final 1
+report_stage final [list "timing on extracted parasitics, capacitance x1.12 at slow and x0.88 at fast"]
 
 # Draw the routed layout, then shrink the picture to a small file for the documents
 save_layout_image $build_dir/final_full.png

@@ -3,10 +3,14 @@ design = "design.json"
 # pkt_clk is core_clk divided by 2 and edge-aligned at the pins, timed as a synchronous pair
 related_clocks = [["core_clk", "pkt_clk"]]
 
+# The flow's build folder; -D build=FOLDER judges another build
+[vars]
+build = "build/sextans_ssb"
+
 [files]
-synth = "build/sextans_ssb/synth.v"
-odb = "build/sextans_ssb/final.odb"
-gds = "build/sextans_ssb/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
