@@ -71,10 +71,12 @@ finish: eco
 
 flow: finish
 
-# Everything from a clean checkout to GDS, then sign-off and the project's own checks; hours, so outside CI
+# Everything from a clean checkout to GDS, then sign-off and the project's own checks; hours, so outside CI.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 signoff: finish
 	@status=0; \
-	signoff run signoff/sextans_ssb.toml --out build/signoff/full || status=1; \
+	signoff run signoff/sextans_ssb.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	if [ -f mk/own_checks.mk ]; then $(MAKE) own-checks || status=1; else echo "mk/own_checks.mk is missing"; status=1; fi; \
 	exit $$status
 
