@@ -1,6 +1,6 @@
 # A round of post-route ECO: repair slew, capacitance, setup and hold on the extracted wires of a routed database,
-# with the corners' RC as sign-off takes them, then route only the nets that the repair touched. The repairs give the
-# new nets wire-load estimates only, so a second round, on the first round's extraction, mends what they missed.
+# with the corners' RC as sign-off takes them, then route only the nets that the repair touched. The repairs see the
+# new nets' wires only as estimated, so a second round, on the first round's extraction, mends what they missed.
 source flow/common.tcl
 source flow/eco_lib.tcl
 set from $::env(SSB_ECO_FROM)
@@ -11,7 +11,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Time on the routed wires as extracted after the database was written, in this session's predecessor, since
-# extraction rewrites the router's wires
+# extraction rewrites the router's wires. The placement estimate beneath gives the nets that the repairs make or change
+# a wire (else they get none, EST-0027); the SPEF read after it holds for every other net.
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build_dir/${from}_rc_$corner.spef
 }
