@@ -91,3 +91,21 @@ other files of this folder.
      - 0
      - 0
      - 978,292
+   * - routed database of the current flow, sign-off's timing
+     - 706d698
+     - GDS, sign-off timing and electrical only
+     - -0.549
+     - -1.11
+     - +0.013
+     - 0
+     - 0
+     - 978,979
+   * - post-route ECO, two rounds, new nets without a wire estimate (runs/post_route_eco.rst)
+     - 323b265
+     - GDS, sign-off timing and electrical only
+     - +0.142
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 980,360
