@@ -109,3 +109,12 @@ other files of this folder.
      - 0
      - 0
      - 980,360
+   * - make signoff from a clean checkout, two ECO rounds with wire estimates (runs/signoff_clean.rst)
+     - 89f7e19
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.168
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 980,723

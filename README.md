@@ -14,45 +14,46 @@ rx_clk, ts_clk, scan_clk), two modes (func, shift) and nine SRAMs.
 The picture is the routed design: eight beam SRAMs in two rows, the reference
 SRAM in the middle, samples and time on the west edge, packets on the east
 edge, clocks, resets and test in the south gap. The flow's finish stage draws
-it (build/sextans_ssb/final.png).
+it; this one is from the clean-checkout run below.
 
-**Status: not signed off.** The full-size design is routed to GDS, and two
-whole sign-off runs have been made on it. The latest (on the flow of commit
-6ab0827) ends with the misses listed in signoff/pending: setup at the slow
-corner by 0.382 ns on 2 endpoints, a clock buffer's fanout and a few slew and
-capacitance pins, and the RTL-to-netlist register match of the SSS bin store.
-Hold and antennas are clean in it. That run's verdict was SIGNOFF FAIL,
-because the pending list it read still held the first run's rows; with the
-committed list, antenna, slack, electrical and record were run again on the
-same layout and gave PASS or OPEN, and rtl was OPEN in the whole run, so every
-miss is listed.
+**Status: SIGNOFF PASS.** `make signoff SIGNOFF_FLAGS=--record`, run from a
+clean checkout on the files of commit 89f7e19, rebuilt the design from RTL to
+GDS in 2 h 05 min and ended with `SIGNOFF PASS sextans_ssb: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record` (record does not apply
+to a run that records), and the project's own checks passed. Nothing is on
+the pending list. runs/signoff_clean.rst records the run: the clone was made
+at c331f2e, and two later commits (8b9ec43, the ECO script; 89f7e19, the
+emptied pending list) were pulled into it before any stage that reads their
+files had started.
 
 ## Targets and results
 
-Figures are from the whole `signoff run signoff/sextans_ssb.toml --record`
-on the layout built by the flow at commit 6ab0827 (RTL frozen at 9c14b62),
-and from the project's own reports on the same database, unless a row says
-otherwise. runs/signoff_second.rst compares it with the first whole run.
+Figures are from that run (files of commit 89f7e19, RTL frozen at 9c14b62):
+sign-off's figures and reports, and the project's own reports on the same
+final database with sign-off's SPEF of each corner, unless a row says
+otherwise.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Setup at slow, func, 5% OCV, 3% uncertainty | >= 0 | **-0.382 ns** on 2 endpoints (typ +3.32, fast +5.32) | sign-off slack |
-| Setup in shift mode | >= 0 | +6.94 ns at slow | sign-off slack |
-| Hold in func, slow / typ / fast | >= 0 | +0.210 / +0.119 / +0.049 ns | sign-off slack |
-| Hold in shift, slow / typ / fast | >= 0 | +0.119 / +0.053 / +0.003 ns | sign-off slack |
-| Hold buffers and delay cells | < 8% of cell area | 1.27% | scripts/hold_report.tcl |
-| Skew per domain, SRAM pins included | <= 0.6 ns | 0.371 ns (core_clk, slow) | scripts/clock_report.tcl |
-| Skew core_clk/pkt_clk at crossing flops, divider offset 0 to 0.35 ns | <= 0.6 ns | 0.301 ns (slow) | scripts/clock_report.tcl |
-| Insertion delay | <= 2.7 ns | 2.484 ns (core_clk, slow, shift) | scripts/clock_report.tcl |
-| Domains matched for shift mode | <= 0.2 ns | 0.163 ns | scripts/clock_report.tcl |
-| Aspect ratio | <= 1.6 | 1.233 (core 1836.96 x 1489.32 um) | runs/runs.rst |
-| Die | | 1857.12 x 1512.00 um, 2.808 mm2 | final DEF |
-| Starting utilization | 56% | 55.90% at the floorplan, 60.88% routed | flow reports |
-| Static IR drop, VDD / VSS | <= 3% | 0.10% / 0.15% at 39.1 mW, fed over all TopMetal2 pins | sign-off ir |
-| Detect pass, `detect_cycles - 650000 / lanes` | <= 7,500 | 222,158 - 216,667 = 5,491 | sign-off bench, workload run |
+| Setup in func, slow / typ / fast, 5% OCV, 3% uncertainty | >= 0 | +0.168 / +3.438 / +5.153 ns | sign-off slack |
+| Setup in shift, slow / typ / fast | >= 0 | +6.139 / +6.928 / +7.377 ns | sign-off slack |
+| Hold in func, slow / typ / fast | >= 0 | +0.196 / +0.125 / +0.060 ns | sign-off slack |
+| Hold in shift, slow / typ / fast | >= 0 | +0.196 / +0.125 / +0.060 ns | sign-off slack |
+| Slew, capacitance, fanout (8, clocks too) | Liberty and SDC | no pin over, every mode and corner | sign-off electrical |
+| Hold buffers and delay cells | < 8% of cell area | 1.10% | scripts/hold_report.tcl |
+| Skew per domain, SRAM pins included | <= 0.6 ns | 0.463 ns (core_clk, slow); pkt 0.056, rx 0.223, ts 0.050 | scripts/clock_report.tcl |
+| Skew core_clk/pkt_clk at crossing flops, divider offset 0 to 0.35 ns | <= 0.6 ns | 0.259 ns (slow) | scripts/clock_report.tcl |
+| Insertion delay | <= 2.7 ns | 2.469 ns (core_clk, slow, shift); 1.092 ns at fast | scripts/clock_report.tcl |
+| Domains matched for shift mode | <= 0.2 ns | 0.187 ns (slow), 0.124 (typ), 0.087 (fast) | scripts/clock_report.tcl |
+| Aspect ratio | <= 1.6 | 1.233 (core 1836.96 x 1489.32 um) | scripts/outline_report.tcl |
+| Die | | 1857.12 x 1512.00 um, 2,807,965 um2 | scripts/outline_report.tcl |
+| Starting utilization | 56% | 55.90% at the floorplan, 60.97% routed | flow reports |
+| Static IR drop, VDD / VSS | <= 3% | 0.122% / 0.103% at 39.33 mW, fed over all TopMetal2 pins | sign-off ir |
+| DRC, LVS | 0 | 0 violations (density not checked); LVS PASS | sign-off drc, lvs |
+| Detect pass, `detect_cycles - 650000 / lanes` | <= 7,500 | 222,160 - 216,667 = 5,493 | sign-off bench, workload run |
 | Lanes | 3 to 6 | 3 | sign-off bench |
 | Sample drops in the workload | 0 | 0 | sign-off bench |
-| Instances | about 33,000 (estimate) | 39,756 at synthesis, 55,386 routed | runs/first_synthesis.rst |
+| Instances | about 33,000 (estimate) | 39,645 logic cells at synthesis, buffers and ties aside; 55,436 routed | sign-off size, final report |
 
 The IR drop is fed over every TopMetal2 strap of the block, so it shows the
 partition's own grid only. The chip's bumps and its share of the drop are not
@@ -60,40 +61,37 @@ modelled.
 
 ## What is closed and what is open
 
-Closed, in the latest whole run: lock, design, bench (12 runs), coverage
-(98.4% of lines, 98.0% of branches), mutants (29 of 30, 17 of 20 in control
-logic), gate-level simulation on the synthesized and final netlists, size,
-structure, equivalence of the final and synthesized netlists, crossings,
-placement, macros, grid, routing, antenna, power, IR drop, DRC, LVS, corners,
-parasitics, clocks, sdc, constrained, exceptions and goals. The project's own
-clock tree and hold-share reports, the scan flush through all 36 chains, the
-four-state reset check on both netlists, and the floorplan and scan check
-pass.
+Closed, in the clean-checkout run: every check of the sign-off that applies
+to the block: lock, design, bench (12 runs), coverage (98.4% of lines, 98.0%
+of branches), mutants (29 of 30, 17 of 20 in control logic), gate-level
+simulation on the synthesized and final netlists, size, equivalence of the
+final and synthesized netlists, rtl, structure, crossings, placement,
+macros, grid, routing, antenna, power, IR drop, DRC, LVS, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions and
+goals. The project's own clock tree and hold-share reports at every corner
+in both modes, the scan flush through all 36 chains, the four-state reset
+check on both netlists and the outline report pass, and CI (`make ci`)
+passes.
 
-Open (signoff/pending gives each with its figure):
-- Setup at the slow corner: -0.382 ns on 2 endpoints from
-  u_correlator.slot_dft to cor_read, through fanout cells that drive long
-  routed wires with slow slews. A post-route ECO is the next step
-  (runs/signoff_second.rst).
-- Electrical: the ts_clk tree's root buffer drives 32 sinks against the
-  kit's fanout limit of 8, 9 pins miss the slew limit and 5 the capacitance
-  limit at the slow corner, and one reference SRAM address pin misses its
-  slew limit at the typical corner.
-- RTL against the final netlist: 32 registers of the SSS bin store do not
-  match by name. The final netlist is proved equal to the synthesized one,
-  and both pass every bench run from random starts.
+Not applicable in that run: frozen (no frozen database is named), rebuilt
+(no committed view), levels (one level: no hardened block inside, so flat
+timing across a hierarchy does not apply), faults (no project fault is
+listed), record (the run recorded runs/signoff.csv).
+
+Open or weak, though nothing fails on them:
+- DRC ran without the density rules (sign-off notes that density was not
+  checked), and no metal or active fill for density has been added to the
+  block.
 - The loop filter measures frequency modulo the SSB rate, which the
   specification states (doc/integration.rst says how to resolve it). The
   requirements set no pull-in range.
-- The placed instance count is above the plan's estimate of 33,000
+- The instance count is above the plan's estimate of 33,000
   (runs/first_synthesis.rst).
 - Four mutants survive (12, 102, 106, 108). Each changes nothing that the
   interface defines, as far as the analysis behind the bench went, but no
   proof settled them.
-- `make signoff` has not yet been run in one go from a clean checkout. The
-  runs above used the same make stages and the same sign-off command within
-  one build folder.
-- Flat timing across a hierarchy does not apply: the block is one level.
+- The bench's time-stamp check accepts a window of about 20 ticks.
+- Hold margin at the fast corner is 0.060 ns, near the ECO's 0.05 ns target.
 
 The RTL was frozen at 9c14b62, once coverage passed. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -108,9 +106,9 @@ reason from a report, a review or a failing test.
 | tb/ | self-checking top-level testbench |
 | tests/ | generated cases, the time stamp unit bench, bad inputs of the project's checks |
 | constraints/ | SDC by mode (func.sdc, shift.sdc) and the flow's SDC |
-| flow/ | Tcl flow: settings, synthesis, floorplan, power grid, scan, placement, clock tree, routing, finish |
+| flow/ | Tcl flow: settings, synthesis, floorplan, power grid, scan, placement, clock tree, routing, post-route ECO, finish |
 | scripts/ | floorplan and scan check, scan flush, four-state check, clock and hold reports, CI steps |
-| signoff/ | sign-off configuration, the specification's limits and the pending misses |
+| signoff/ | sign-off configuration and the specification's limits; a pending list when a check is known to fail |
 | runs/ | table of runs and the records of runs that decided something |
 
 ## Tools
@@ -126,6 +124,6 @@ result and is not committed.
 | --- | --- |
 | `make ci` | the test command: model check, time stamp unit bench, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early`, the floorplan check on a bad layout, and the project's own checks on their bad cases |
 | `make place` | synthesis, floorplan, global placement and placement repair |
-| `make flow` | the flow to GDS |
-| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (hours, outside CI) |
+| `make flow` | the flow to GDS: after detailed routing, extraction as sign-off takes it and two ECO rounds (`make eco`) |
+| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks (about 2 h on 8 threads, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `python3 model/generate_cases.py` | regenerates tests/cases (`--check` compares) |
