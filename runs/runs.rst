@@ -80,7 +80,7 @@ other files of this folder.
      - 0
      - -0.024
      - 0
-     - see signoff/pending
+     - see runs/signoff_first.rst
      - 972,821
    * - whole sign-off run, hold margin 0.2 ns at global route
      - 6ab0827
