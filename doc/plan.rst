@@ -368,14 +368,22 @@ which the valid flags cover.
 Floorplan
 ---------
 
-The outline follows from the 56% starting utilization. After scan
-replacement the standard cells take 894,467 um2 and the nine SRAMs 687,248
-um2, so the core needs (894,467 + 687,248) / 0.56 = 2.82 mm2. The width is
-set by a row of four beam SRAMs (4 x 416.64 = 1,666.56 um), the 130 um gap
-for the south pins and the SRAM halos, which gives a core of 1,836.96 um. The
-height is then 1,538.46 um (a whole number of 3.78 um rows), the aspect ratio
-1.19, and the die, with its margin for the power ring, 1,857.12 x 1,561.14
-um (2.90 mm2).
+The outline follows from the 56% starting utilization and the frozen
+netlist. In the clean-checkout sign-off run (runs/signoff_clean.rst), the
+synthesized netlist has 39,645 cells (681,500 um2) once the synthesis buffers
+and ties are left out, and after scan replacement the standard cells take
+841,653 um2 and the nine SRAMs 687,248 um2. The core therefore needs
+(841,653 + 687,248) / 0.56 = 2,730,180 um2. The width is set by a row of four
+beam SRAMs (4 x 416.64 = 1,666.56 um), two 20 um spaces and the 130 um gap for
+the south pins, 1,836.56 um, which rounds up to 1,836.96 um on the 0.48 um
+site grid. The height is then 2,730,180 / 1,836.96 = 1,486.25 um, which
+rounds up to 394 rows of 3.78 um, or 1,489.32 um. This gives an aspect ratio
+of 1.233 and a utilization of 55.88%. With the 10.08 um and 11.34 um margins
+for the power ring, the die is 1,857.12 x 1,512.00 um (2,807,965 um2).
+
+The floorplan stage sizes the core from the netlist in the same way, so a
+netlist that grows also grows the die. The die must stay within 2,810,000
+um2, the goal set by the specification's limits.
 
 ============================== ===============================================
 Object                         Placement
@@ -393,8 +401,8 @@ pins                           samples and GPS west, packets east, clocks,
                                resets and test in the south gap, none north
 ============================== ===============================================
 
-The logic band between the SRAM rows is 1,538.46 - 2 x 191.34 - 2 x 40 =
-1,075.8 um high. The 40 um halo on each pin edge keeps room for the beam
+The logic band between the SRAM rows is 1,489.32 - 2 x 191.34 - 2 x 40 =
+1,026.64 um high. The 40 um halo on each pin edge keeps room for the beam
 port's request and capture registers and the two delay cells on each of the
 395 SRAM inputs, right at the pins. No signal crosses an SRAM, because the
 SRAMs block Metal1 to Metal4 and Metal5 carries their supply straps.
@@ -451,6 +459,17 @@ divider offset as hold uncertainty, take about 4,600 um2 more. Scan chains
 are stitched in placement order inside one domain, so shift paths are short
 flop to flop hops that the matched trees keep clear of hold trouble. The
 plan is therefore about 2% against the 8% limit.
+
+Both modes show the same hold figures. The scan flop (sg13g2_sdfrbpq_1) has
+setup and hold arcs on D and on SCD that carry no condition on SCE, so holding
+scan_en at 0 or 1 by case analysis removes neither check. Func mode therefore
+also times each chain hop into SCD on the functional clock, and shift mode
+also times the functional D paths on scan_clk. Inside one domain the same tree
+clocks both ends in both modes, because scan_clk enters ahead of each tree, so
+the worst hold paths coincide. In the clean-checkout sign-off run the worst
+hold path at the slow corner in both modes is the chain hop from
+u_sss_search.store[38][15] to the SCD pin of
+u_beam_port[0].u_port.request_addr[8], at +0.196 ns.
 
 Modes and scan
 --------------

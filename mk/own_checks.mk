@@ -108,8 +108,9 @@ clock-report-bad hold-report-bad: %-report-bad:
 	    && grep -q "^FAIL domain mean insertion delays matched" $(OWN_CHECKS)/$*_bad/shift_slow.rpt \
 	    || { echo "clock_report failed for another reason"; exit 1; }; \
 	else \
-	  grep -q "^FAIL worst hold slack -" $(OWN_CHECKS)/$*_bad/func_slow.rpt \
+	  grep -q "^FAIL hold-buffer share 17" $(OWN_CHECKS)/$*_bad/func_slow.rpt \
 	    && grep -q "^FAIL hold-buffer share 17" $(OWN_CHECKS)/$*_bad/shift_slow.rpt \
+	    && grep -q "^hold: worst slack -" $(OWN_CHECKS)/$*_bad/func_slow.rpt \
 	    || { echo "hold_report failed for another reason"; exit 1; }; \
 	fi; \
 	echo "$*_report failed the case with five delay cells in one branch, as it must"

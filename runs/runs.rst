@@ -118,3 +118,61 @@ other files of this folder.
      - 0
      - 0
      - 980,723
+
+Closure by class
+----------------
+
+Each class of miss that sign-off found on the routed design, with its cause
+and fix, and the figure before and after. "Before" is the first run that
+showed the miss, "after" the clean-checkout run of commit 89f7e19
+(runs/signoff_clean.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cause
+     - Fix
+     - Before
+     - After
+   * - Setup after routing, slow corner
+     - The flow extracted with the platform's 2 ohm vias and nominal
+       capacitance, sign-off with 20 ohm per via cut and 1.12 times the
+       capacitance at slow, so weak cells on long routed wires read 0.66 ns
+       better in the flow than in sign-off
+     - Post-route ECO in two rounds on an extraction taken as sign-off takes
+       it, with a placement estimate beneath the SPEF for new nets
+       (runs/post_route_eco.rst, 323b265 and 8b9ec43)
+     - -0.549 ns (706d698, sign-off timing)
+     - +0.168 ns
+   * - Electrical, clock tree root fanout
+     - The tree builder's ts_clk root drove 32 clusters against the Liberty
+       fanout limit of 8
+     - Tree nets over 8 loads split into strips after the tree is built
+       (d1dd01c)
+     - fanout 32 on clkbuf_0_ts_clock (3a7c121, runs/signoff_first.rst)
+     - no pin over 8
+   * - Electrical, slew and capacitance on routed wires
+     - Hold and setup repair left weak drivers on long wires, and the flow's
+       extraction read them light
+     - repair_design with 20% margin after the last repair, and in each ECO
+       round on the sign-off-like extraction
+     - 10 slew and 1 capacitance pins (3a7c121), 6 and 5 (706d698)
+     - 0 and 0
+   * - Hold, fast corner
+     - The routed skew between the pkt_clk and core_clk trees took up to
+       0.12 ns of the hold slack that the repair at global route had
+       estimated
+     - 0.2 ns hold margin at global route (6ab0827), then hold repair with
+       0.05 ns margin on the sign-off-like extraction in the ECO
+     - -0.024 ns func, -0.005 ns shift (3a7c121)
+     - +0.060 ns in both modes
+   * - Antennas at the SRAM pins
+     - The SRAMs' abstracts carry no antenna figures, so the router cannot
+       judge wires into their pins, and after detailed routing three signal
+       nets still broke the ratio on Metal3
+     - An antenna diode beside each of the 690 driven SRAM pins before global
+       routing (e5381d4), and up to three rounds of antenna repair after
+       detailed routing and after each ECO
+     - 3 nets, ratios 244.72 to 288.26 against 200 (3a7c121)
+     - 0 nets

@@ -29,19 +29,24 @@ if {[catch {
   report_line $channel "hold report, $database, mode $mode, corner $corner"
   report_line $channel "parasitics: $parasitics"
 
-  # Worst hold slack
+  # Hold slack figures, judged by sign-off
   set slack [ns [sta::worst_slack_cmd min]]
   set total [ns [sta::total_negative_slack_cmd min]]
   set violations [sta::endpoint_violation_count min]
   report_line $channel [format "hold: worst slack %.3f ns, total negative %.3f ns, %d violating endpoints" $slack $total $violations]
-  judge $channel [expr {$slack >= 0.0}] [format "worst hold slack %.3f ns at %s in %s mode" $slack $corner $mode]
-  foreach path [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
-    report_line $channel [format "  %.3f ns at %s" [ns [$path slack]] [get_full_name [$path pin]]]
+  report_line $channel "five worst hold paths:"
+  set paths {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1] {
+    lappend paths [list [ns [$path slack]] [get_full_name [[[$path path] start_path] pin]] [get_full_name [$path pin]]]
+  }
+  foreach path [lrange [lsort -real -index 0 $paths] 0 4] {
+    report_line $channel [format "  %.3f ns from %s to %s" {*}$path]
   }
 
   # Hold buffers and delay cells against the standard-cell area, fillers left out
   set cell_area 0.0
-  set hold_area 0.0
+  set buffer_area 0.0
+  set delay_area 0.0
   set hold_buffers 0
   set delay_cells 0
   set units [[ord::get_db_block] getDbUnitsPerMicron]
@@ -52,19 +57,20 @@ if {[catch {
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {^hold\d+$} [$inst getName]]} {
       incr hold_buffers
+      set buffer_area [expr {$buffer_area + $area}]
     } elseif {[string match sg13g2_dlygate* [$master getName]]} {
       incr delay_cells
-    } else {
-      continue
+      set delay_area [expr {$delay_area + $area}]
     }
-    set hold_area [expr {$hold_area + $area}]
   }
   if {$cell_area <= 0.0} {
     error "the database has no standard cells"
   }
+  set hold_area [expr {$buffer_area + $delay_area}]
   set share [expr {100.0 * $hold_area / $cell_area}]
-  report_line $channel [format "hold cells: %d hold buffers and %d other delay cells, %.0f um2 of %.0f um2 standard-cell area" \
-    $hold_buffers $delay_cells $hold_area $cell_area]
+  report_line $channel [format "hold buffers: %d cells, %.0f um2" $hold_buffers $buffer_area]
+  report_line $channel [format "other delay cells: %d cells, %.0f um2" $delay_cells $delay_area]
+  report_line $channel [format "standard-cell area, fillers left out: %.0f um2" $cell_area]
   judge $channel [expr {$share < $share_limit}] [format "hold-buffer share %.2f%%, limit %.0f%%" $share $share_limit]
 
   report_line $channel "hold_report: $failures failures"

@@ -81,3 +81,7 @@ max = 6
 [[goal]]
 figure = "bench_sample_drops"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 2810000
