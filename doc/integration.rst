@@ -58,13 +58,69 @@ Using the results
   settled buffer. Write +8 for the 5-bit reference scale of the reference
   load.
 
-Physical
---------
+Clock insertion delay
+---------------------
 
-The supply pins are the TopMetal2 straps of VDD and VSS. The signal pins are
-on Metal2 and Metal3: samples and GPS on the west edge, packets on the east
-edge, and clocks, resets and test pins on the south edge in the gap between
-the south SRAMs. No signal is routed above Metal5.
+Each clock port feeds a port buffer, the domain's clock mux and the domain's
+own tree. Balance the chip's clock tree to the insertion delays below, from
+the port to the sinks, in functional mode on the final layout with sign-off's
+extraction. The core_clk figures include the nine SRAM clock pins, which are
+clocked about 0.2 ns ahead of the flops.
+
+========== ======================== ======================== ========================
+Clock      Slow (min / mean / max)  Typical                  Fast
+========== ======================== ======================== ========================
+core_clk   1.986 / 2.227 / 2.449 ns 1.277 / 1.432 / 1.559 ns 0.884 / 0.986 / 1.084 ns
+pkt_clk    2.078 / 2.093 / 2.133 ns 1.324 / 1.334 / 1.361 ns 0.902 / 0.910 / 0.929 ns
+rx_clk     1.986 / 2.094 / 2.208 ns 1.288 / 1.359 / 1.451 ns 0.892 / 0.942 / 1.017 ns
+ts_clk     2.016 / 2.039 / 2.067 ns 1.293 / 1.310 / 1.331 ns 0.885 / 0.899 / 0.916 ns
+========== ======================== ======================== ========================
+
+pkt_clk must reach its pin between 0 and 0.35 ns after core_clk. The two
+trees are built so that their skew at the crossing flops, with that offset at
+its worst, stays within 0.6 ns (0.259 ns at the slow corner). In shift mode
+scan_clk drives all four trees through the clock muxes, and the four domains'
+mean insertion delays are matched within 0.187 ns at the slow corner, 0.124
+ns at typical and 0.087 ns at fast. The make target clock-report gives these
+figures for every corner and mode.
+
+Supplies and IR drop
+--------------------
+
+VDD and VSS are the block's TopMetal2 straps (2.2 um wide, 75.6 um pitch,
+running east to west), which are also its supply pins. Connect the chip's
+grid to them over the whole block. TopMetal1 straps, Metal1 rails and Metal5
+straps over each SRAM lie beneath them.
+
+The static IR drop inside the block, fed over every TopMetal2 strap at the
+workload's 39.33 mW, is 0.122% of VDD (1.47 mV) and 0.103% on VSS (1.23 mV).
+The specification gives 3% per rail for the whole path, and the drops of the
+levels add, so the chip's grid and bumps may take up to 2.87% on VDD and
+2.89% on VSS up to the straps. Because the block was fed over all its straps,
+these figures do not include any spreading from the chip's bump pattern.
+
+Pins and keep-outs
+------------------
+
+The signal pins are on Metal3 on the west and east edges and on Metal2 on
+the south edge. Samples and GPS time are on the west edge, packets on the
+east edge, and clocks, resets and test pins in the 130 um gap between the
+south SRAMs. The north edge has no pins. No signal is routed above Metal5,
+and the LEF abstract blocks Metal1 to Metal5 and TopMetal1 over the whole
+block, so the chip routes over it on TopMetal2 only, between the supply
+straps.
+
+Fill, density and antennas
+--------------------------
+
+The block contains no metal or active fill, and its DRC ran without the
+density rules. You must add fill at the chip level and run the density rules
+on the chip's GDS.
+
+An antenna diode (sg13g2_antennanp) stands beside each of the 690 driven SRAM
+inputs and SRAM output loads, because the SRAMs' abstracts carry no antenna
+figures. The LEF abstract gives gate and diffusion areas on the block's
+signal pins, so the chip's router can judge wires that cross the edge.
 
 Scan
 ----

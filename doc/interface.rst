@@ -334,3 +334,91 @@ count restarts at 0. The count advances by one on each ts_clk cycle and stops
 at 2^24 - 1. Holdover is set when the count reaches 10,000,000 and cleared at
 the next 1PPS edge. A detect pass takes one time stamp when it starts, and
 every result of the pass carries it.
+
+The time that the port held at a rising ts_clk edge is counted as follows.
+The tick count is 0 at the first edge that samples gps_pps high and grows by
+one at every later edge, and the second is the gps_time sampled at that same
+edge. After ts_rst_n rises, the tick count is 0 at the first rising ts_clk
+edge and the second stays 0 until the next 1PPS edge.
+
+Snapshot latency
+~~~~~~~~~~~~~~~~
+
+A pass starts at the rising core_clk edge at which the correlator grants its
+detect command (edge G below). The snapshot then crosses into ts_clk by a
+toggle and comes back by a toggle:
+
+========= ======== =========================================================
+Edge      Clock    Action
+========= ======== =========================================================
+G         core_clk the correlator leaves idle and registers the snapshot
+                   request
+G + 1     core_clk the request is marked pending
+G + 2     core_clk the request register toggles
+T1        ts_clk   first synchronizer stage takes the toggle (first edge at
+                   or after G + 2)
+T2        ts_clk   second synchronizer stage
+T3        ts_clk   third stage, which keeps a request cleared by a core reset
+                   from arriving before that reset
+T4        ts_clk   the holding register takes second, tick count, time valid
+                   and holdover, and the acknowledgement toggles
+C1 to C3  core_clk two synchronizer stages and a register take the
+                   acknowledgement (first three edges after T4)
+C4        core_clk the stamp registers load from the holding register
+========= ======== =========================================================
+
+gps_pps is registered once before the 1PPS edge detector, so the tick counter
+holds the time of each edge from the edge after it on. The holding register
+therefore takes at T4 the time that the port held at T2. The stamp is the
+second and tick that the time port held at the k-th ts_clk rising edge after
+the request toggles, where k is in {2, 3} and the first edge at or after the
+toggle counts as 1. k is 2 when the first stage takes the toggle at T1. k is
+3 when the toggle falls in the first stage's setup and hold window at T1 and
+the stage settles to the old value, which is the spread of one ts_clk period
+that the asynchronous crossing allows.
+
+At 115.2 MHz core_clk and 10 MHz ts_clk these give:
+
+================================================ =================================
+Interval                                         Time
+================================================ =================================
+grant to request toggle                          2 core_clk cycles, 17.36 ns
+request toggle to T1                             0 to 100 ns
+request toggle to the stamped edge               100 to 200 ns (k = 2),
+                                                 200 to 300 ns (k = 3)
+request toggle to the capture edge               300 to 400 ns (k = 2),
+                                                 400 to 500 ns (k = 3)
+capture edge to the stamp in core_clk (C4)       26.04 to 34.72 ns
+request toggle to the stamp in core_clk          326 to 435 ns (k = 2),
+                                                 426 to 535 ns (k = 3)
+================================================ =================================
+
+The first result of a pass is sent only once the stamp has arrived, so a pass
+over beams whose valid flags are clear cannot report faster than this.
+
+When the grant takes place depends on what the block holds when the detect
+header arrives:
+
+- In an idle block (no earlier packet waiting for its grant or for its reply
+  to be queued, no pass running and no reference load open), the grant edge G
+  is the third core_clk edge after the pkt_clk edge that takes the header. The
+  request then toggles 5 core_clk cycles (43.40 ns) after that edge.
+- Right behind a complete reference load, G is the sixth core_clk edge after
+  the edge that takes the load's last word, or the third after the detect
+  header, whichever is later.
+- Behind a read or status packet, G is the second core_clk edge after the
+  last word of its reply enters the transmit queue. Behind a running pass, G
+  is the second edge after the last word of that pass's pass end packet
+  enters it. Neither moment shows at the ports, because a stalled receiver
+  keeps words in the queue.
+
+To know the stamped edge from the ports alone, send the detect command into
+an idle block, for example after the reply to your last read has arrived and
+the previous pass has sent its pass end packet.
+
+A ts reset that begins between the request toggle and the capture edge T4
+clears the request on both sides. The core side then toggles it again on the
+third rising core_clk edge after the third rising ts_clk edge that follows the
+rise of ts_rst_n, and the stamp holds the time after the reset. A ts reset
+that begins in the few core_clk cycles after T4 either lets the stamp through
+or clears the request in the same way.

@@ -98,6 +98,8 @@ module sextans_ssb_tb;
   real core_period = 8.68;
   real rx_period = 1000.0 / 30.72;
   real ts_period = 100.0;
+  real core_phase = 1.3;
+  real ts_phase = 11.7;
   real watchdog_ns = 12.0e6;
   int unsigned seed = 1;
   int errors = 0;
@@ -150,7 +152,7 @@ module sextans_ssb_tb;
   // pkt_clk toggles in the same step as each rising core_clk edge, so that both edges fall in one time step and
   // core-to-pkt paths see the values from before the edge, as at the pins.
   initial begin : core_clock_generator
-    #1.3;
+    #(core_phase);
     forever begin
       core_clk = 1'b1;
       pkt_clk = ~pkt_clk;
@@ -172,7 +174,7 @@ module sextans_ssb_tb;
   end
 
   initial begin : ts_clock_generator
-    #11.7;
+    #(ts_phase);
     forever begin
       ts_clk = 1'b1;
       #(ts_period / 2.0);
@@ -190,6 +192,41 @@ module sextans_ssb_tb;
   task automatic pkt_cycles(input int count);
     repeat (count) @(posedge pkt_clk);
   endtask
+
+  // Clock edges in picoseconds
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic longint core_period_ps();
+    return 2 * longint'(core_period * 500.0);
+  endfunction
+
+  // Time of the first rising core_clk edge after a time, or at it when at_edge is set
+  function automatic longint core_edge_from(input longint at_ps, input bit at_edge);
+    longint phase;
+    longint count;
+    phase = longint'(core_phase * 1000.0);
+    if (at_ps < phase) return phase;
+    count = (at_ps - phase) / core_period_ps();
+    if (phase + count * core_period_ps() < at_ps || !at_edge) count++;
+    return phase + count * core_period_ps();
+  endfunction
+
+  // Rising ts_clk edges are numbered as ts_cycle counts them, from 1
+  function automatic longint ts_edge_ps(input longint index);
+    return longint'(ts_phase * 1000.0) + (index - 1) * longint'(ts_period * 1000.0);
+  endfunction
+
+  function automatic longint ts_edge_from(input longint at_ps);
+    longint phase;
+    longint period;
+    phase = longint'(ts_phase * 1000.0);
+    period = longint'(ts_period * 1000.0);
+    if (at_ps <= phase) return 1;
+    return (at_ps - phase + period - 1) / period + 1;
+  endfunction
 
   // Time port
 
@@ -246,40 +283,55 @@ module sextans_ssb_tb;
     gps_time <= gps_second(ts_cycle + 1);
   end
 
-  // Expected time stamp at a time-clock cycle. The valid flag is compared only where the result shows it.
-  function automatic bit stamp_at(input longint cycle, input logic [31:0] second, input logic [23:0] tick,
-                                  input bit time_valid, input bit valid_shown);
+  // Time that the port held at a ts_clk edge. The tick is 0 at the edge that first samples gps_pps high, and at
+  // the first edge after ts_rst_n rises.
+  function automatic bit time_at(input longint index, output logic [31:0] second, output logic [23:0] tick,
+                                 output bit time_valid);
+    second = 0;
+    tick = 0;
+    time_valid = 1'b0;
     for (int n = time_events.size() - 1; n >= 0; n--) begin
-      if (time_events[n].cycle <= cycle) begin
+      if (time_events[n].cycle <= index) begin
         case (time_events[n].kind)
-          EVENT_EDGE:
-            return (time_valid || !valid_shown) && second == time_events[n].second &&
-                   tick == 24'(cycle - time_events[n].cycle);
-          EVENT_RESET:
-            return (!time_valid || !valid_shown) && second == 0 && tick == 0;
-          default:
-            return (!time_valid || !valid_shown) && second == 0 && tick == 24'(cycle - time_events[n].cycle);
-        endcase
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic bit reset_between(input longint first, input longint last, output longint released);
-    released = -1;
-    for (int n = 0; n < time_events.size(); n++) begin
-      if (time_events[n].kind == EVENT_RESET && time_events[n].cycle >= first && time_events[n].cycle <= last) begin
-        for (int m = n + 1; m < time_events.size(); m++) begin
-          if (time_events[m].kind == EVENT_RELEASE) begin
-            released = time_events[m].cycle;
-            break;
+          EVENT_EDGE: begin
+            second = time_events[n].second;
+            tick = 24'(index - time_events[n].cycle);
+            time_valid = 1'b1;
           end
-        end
+          EVENT_RELEASE: tick = 24'(index - time_events[n].cycle);
+          default: ;
+        endcase
         return 1'b1;
       end
     end
     return 1'b0;
   endfunction
+
+  // The valid flag is compared only where the result shows it
+  function automatic bit stamp_at(input longint index, input logic [31:0] second, input logic [23:0] tick,
+                                  input bit time_valid, input bit valid_shown);
+    logic [31:0] port_second;
+    logic [23:0] port_tick;
+    bit port_valid;
+    if (!time_at(index, port_second, port_tick, port_valid)) return 1'b0;
+    return second == port_second && tick == port_tick && (time_valid == port_valid || !valid_shown);
+  endfunction
+
+  function automatic string time_of_edge(input longint index);
+    logic [31:0] second;
+    logic [23:0] tick;
+    bit time_valid;
+    if (!time_at(index, second, tick, time_valid)) return "none";
+    return $sformatf("%0d.%0d", second, tick);
+  endfunction
+
+  // Time resets, from the pin falling to the ts_clk edge before it rises
+  typedef struct packed {
+    longint fall_ps;
+    longint rise_edge;
+  } ts_reset_t;
+
+  ts_reset_t ts_resets[$];
 
   // Sample port
 
@@ -430,7 +482,7 @@ module sextans_ssb_tb;
 
   // Packet-in port
 
-  // Each entry is {sample gate [63:40], first [32], data [31:0]}
+  // Each entry is {sample gate [63:40], idle gate [39], first [32], data [31:0]}
   logic [63:0] input_queue[$];
   longint input_accepted = 0;
   int unsigned case_sample_count = 0;
@@ -450,6 +502,7 @@ module sextans_ssb_tb;
   function automatic bit word_open(input logic [63:0] entry);
     int unsigned gate;
     gate = entry[63:40];
+    if (entry[39] && !block_idle()) return 1'b0;
     if (gate == 0) return 1'b1;
     if (case_sample_count != 0 && gate >= case_sample_count) return case_tail_open;
     return samples_offered >= gate;
@@ -534,8 +587,14 @@ module sextans_ssb_tb;
 
   typedef struct packed {
     logic [7:0]  mask;
-    longint      accepted_ts;
-    longint      start_ts;
+    longint      header_ps;
+    bit          after_reference;
+    longint      reference_end_ps;
+    int          after_reply;
+    bit          after_pass;
+    longint      pass_last_ps;
+    longint      pass_back_ps;
+    bit          start_unknown;
     logic [7:0]  seen;
     logic [3:0]  last_beam;
     bit          any_seen;
@@ -550,11 +609,41 @@ module sextans_ssb_tb;
   pass_t passes[$];
   longint detect_accepted_core = -1;
   longint pass_end_core = -1;
-  int stamp_slack = 16;
+
+  // What a detect command waits for in the packet unit, as far as the ports show it. Replies are numbered from 1
+  // in the order asked. A write gives no sign of its grant until a later reply.
+  int replies_asked = 0;
+  int replies_sent = 0;
+  longint reply_last_ps[int];
+  longint reply_back_ps[int];
+  bit write_unsettled = 1'b0;
+  bit reference_open = 1'b0;
+  bit reference_clean = 1'b0;
+  longint reference_end_ps = 0;
+
+  // A detect command sent into an idle block starts its pass 3 core_clk cycles after the header edge
+  function automatic bit block_idle();
+    return replies_asked == replies_sent && passes.size() == 0 && !write_unsettled;
+  endfunction
+
+  function automatic bit is_detect(input logic [63:0] entry);
+    return entry[32] && entry[31:28] == DETECT && entry[15:0] == 0;
+  endfunction
+
+  function automatic bit register_exists(input logic [3:0] unit, input logic [7:0] address);
+    case (unit)
+      4'd0:    return address <= 8'h12 || address >= 8'h18 && address <= 8'h1F;
+      4'd1:    return address <= 8'h02 || address >= 8'h08 && address <= 8'h0F;
+      4'd2:    return address <= 8'h02;
+      default: return 1'b0;
+    endcase
+  endfunction
 
   task automatic note_input_word(input bit first, input logic [31:0] data);
     pass_t pass;
+    bit after_load;
     if (first) begin
+      after_load = reference_open && reference_clean && input_payload == 256;
       input_type = data[31:28];
       input_unit = data[27:24];
       input_address = data[23:16];
@@ -563,15 +652,37 @@ module sextans_ssb_tb;
       if (input_type == DETECT && input_length == 0 && input_unit == 0) begin
         pass = '0;
         pass.mask = input_address;
-        pass.accepted_ts = ts_cycle;
-        pass.start_ts = passes.size() == 0 ? ts_cycle : -1;
+        pass.header_ps = now_ps();
+        pass.after_reference = after_load;
+        pass.reference_end_ps = reference_end_ps;
+        pass.after_reply = replies_asked > replies_sent ? replies_asked : 0;
+        pass.after_pass = passes.size() > 0;
+        pass.pass_last_ps = -1;
+        pass.pass_back_ps = -1;
+        pass.start_unknown = write_unsettled || reference_open && !after_load;
         passes.push_back(pass);
         detect_accepted_core = core_cycle;
+      end
+
+      // Follow the work ahead of a later detect command
+      reference_open = 1'b0;
+      if (input_type == WRITE) write_unsettled = 1'b1;
+      if (input_type == READ && input_length == 0 && register_exists(input_unit, input_address) ||
+          input_type == STATUS && input_length == 0) begin
+        replies_asked++;
+        write_unsettled = 1'b0;
+      end
+      if (input_type == REFERENCE && input_length == 256) begin
+        reference_open = 1'b1;
+        reference_clean = !write_unsettled && replies_asked == replies_sent && passes.size() == 0;
       end
     end else begin
       input_payload++;
       if (input_type == REFERENCE && input_length == 256 && input_payload <= 256) begin
-        if (input_payload == 256) reference_done_cycle = core_cycle;
+        if (input_payload == 256) begin
+          reference_done_cycle = core_cycle;
+          reference_end_ps = now_ps();
+        end
       end
       if (input_type == WRITE && input_length == 1 && input_payload == 1 && input_unit == CORRELATOR && input_address == 2)
         threshold = int'(signed'(data[9:0]));
@@ -614,6 +725,8 @@ module sextans_ssb_tb;
   logic [31:0] held_data;
   bit held_first;
   bit held_valid = 1'b0;
+  longint word_shown_ps = 0;
+  longint out_loads[$];
   int held_epoch = 0;
   logic [31:0] stall_state = 32'h1234_5678;
 
@@ -630,6 +743,9 @@ module sextans_ssb_tb;
   always @(posedge pkt_clk) begin : packet_out_monitor
     bit ready_next;
     pkt_cycle = pkt_cycle + 1;
+
+    // A word shows one pkt_clk cycle after the edge that loads it
+    if (pkt_out_valid === 1'b1 && !held_valid) word_shown_ps = now_ps();
 
     // Check the port while either side is in reset, once the first reset has acted
     if (!powered_up) begin
@@ -665,6 +781,7 @@ module sextans_ssb_tb;
   task automatic note_output_word(input bit first, input logic [31:0] data);
     bit covered;
     covered = compare_active;
+    out_loads.push_back(word_shown_ps - 2 * core_period_ps());
 
     // Compare with the case's expected words
     if (compare_active) begin
@@ -732,7 +849,21 @@ module sextans_ssb_tb;
 
   // Checks of every packet out
 
+  // Load edges of a packet's last word and of the word four places before it
+  function automatic longint last_load_ps();
+    return out_loads[out_loads.size() - 1];
+  endfunction
+
+  function automatic longint back_load_ps();
+    return out_loads.size() > 4 ? out_loads[out_loads.size() - 5] : -1;
+  endfunction
+
   task automatic packet_done(input packet_t packet);
+    if (packet.kind == READ_REPLY || packet.kind == STATUS_REPLY) begin
+      replies_sent++;
+      reply_last_ps[replies_sent] = last_load_ps();
+      reply_back_ps[replies_sent] = back_load_ps();
+    end
     case (packet.kind)
       RESULT:       check_result(packet);
       PASS_END:     check_pass_end(packet);
@@ -766,6 +897,120 @@ module sextans_ssb_tb;
     return " (time not valid)";
   endfunction
 
+  // Snapshot latency. The request toggles GRANT_TO_REQUEST core_clk edges after the grant, and the stamp holds the
+  // time at ts_clk edge STAMP_EDGE or the next one, counting the first edge at or after the toggle as 1.
+  localparam int GRANT_TO_REQUEST = 2;
+  localparam int STAMP_EDGE = 2;
+
+  function automatic longint later(input longint first, input longint second);
+    return first > second ? first : second;
+  endfunction
+
+  function automatic bit stamp_in(input longint first_edge, input longint last_edge, input logic [31:0] second,
+                                  input logic [23:0] tick, input bit time_valid, input bit valid_shown,
+                                  output longint stamped);
+    for (stamped = first_edge; stamped <= last_edge; stamped++) begin
+      if (stamp_at(stamped, second, tick, time_valid, valid_shown)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string edges_text(input longint first_edge, input longint last_edge);
+    string text;
+    text = $sformatf("%0d (%s)", first_edge, time_of_edge(first_edge));
+    for (longint index = first_edge + 1; index <= last_edge; index++)
+      text = {text, $sformatf(", %0d (%s)", index, time_of_edge(index))};
+    return text;
+  endfunction
+
+  // Accept a pass's time stamp only from the ts_clk edges that its snapshot can take
+  task automatic check_stamp(input int beam, input logic [31:0] second, input logic [23:0] tick, input bit time_valid,
+                             input bit valid_shown);
+    pass_t pass;
+    longint core_ps;
+    longint early_ps;
+    longint late_ps;
+    longint capture_early_ps;
+    longint capture_late_ps;
+    longint again_early_ps;
+    longint again_late_ps;
+    longint first_edge;
+    longint last_edge;
+    longint again_first;
+    longint again_last;
+    longint stamped;
+    bit in_time;
+    bit again;
+    string window;
+    string message;
+
+    pass = passes[0];
+    core_ps = core_period_ps();
+    if (pass.start_unknown || pass.after_reply > 0 && !reply_last_ps.exists(pass.after_reply) ||
+        pass.after_pass && pass.pass_last_ps < 0) begin
+      fail($sformatf("result beam %0d: the ports do not fix the start of pass 0x%02h, so its time stamp %0d.%0d cannot be checked",
+                     beam, pass.mask, second, tick));
+      return;
+    end
+
+    // Bound the grant edge. In an idle block it comes 3 core_clk edges after the header edge, and 6 after the last
+    // word of a load just ahead. Behind a reply or a pass end it comes 2 edges after their last word enters the
+    // transmit queue. The queue holds 4 words, so that happens at least 2 edges after the word four places earlier
+    // is loaded onto the port, and at least 1 edge before the last word itself is.
+    early_ps = pass.header_ps + 3 * core_ps;
+    if (pass.after_reference) early_ps = later(early_ps, pass.reference_end_ps + 6 * core_ps);
+    late_ps = early_ps;
+    if (pass.after_reply > 0) begin
+      if (reply_back_ps[pass.after_reply] >= 0) early_ps = later(early_ps, reply_back_ps[pass.after_reply] + 4 * core_ps);
+      late_ps = later(late_ps, reply_last_ps[pass.after_reply] + core_ps);
+    end
+    if (pass.after_pass) begin
+      if (pass.pass_back_ps >= 0) early_ps = later(early_ps, pass.pass_back_ps + 4 * core_ps);
+      late_ps = later(late_ps, pass.pass_last_ps + core_ps);
+    end
+    early_ps += GRANT_TO_REQUEST * core_ps;
+    late_ps += GRANT_TO_REQUEST * core_ps;
+
+    // A time reset between the toggle and the stamp's arrival in core_clk clears the request. The core side makes
+    // it again on the third core_clk edge after ts_clk edge 3 from the pin's rise, when the time side's out-of-reset
+    // flag rises.
+    first_edge = ts_edge_from(early_ps) + STAMP_EDGE - 1;
+    last_edge = ts_edge_from(late_ps) + STAMP_EDGE;
+    capture_early_ps = ts_edge_ps(first_edge + 2);
+    capture_late_ps = ts_edge_ps(last_edge + 2);
+    in_time = 1'b1;
+    again = 1'b0;
+    foreach (ts_resets[r]) begin
+      if (ts_resets[r].rise_edge < 0) continue;
+      again_early_ps = core_edge_from(ts_edge_ps(ts_resets[r].rise_edge + 3), 1'b1) + 2 * core_ps;
+      again_late_ps = core_edge_from(ts_edge_ps(ts_resets[r].rise_edge + 3), 1'b0) + 2 * core_ps;
+      if (ts_resets[r].fall_ps <= capture_late_ps + 4 * core_ps && early_ps <= again_late_ps) begin
+        in_time = ts_resets[r].fall_ps > capture_early_ps;
+        again = 1'b1;
+        again_first = ts_edge_from(again_early_ps) + STAMP_EDGE - 1;
+        again_last = ts_edge_from(again_late_ps) + STAMP_EDGE;
+      end
+    end
+
+    if (early_ps == late_ps)
+      window = $sformatf("request toggle at %0.2f ns", early_ps / 1000.0);
+    else
+      window = $sformatf("request toggle between %0.2f and %0.2f ns", early_ps / 1000.0, late_ps / 1000.0);
+    if (in_time && stamp_in(first_edge, last_edge, second, tick, time_valid, valid_shown, stamped)) begin
+      note($sformatf("pass 0x%02h: time stamp %0d.%0d is the time at ts edge %0d, edge %0d from the %s", pass.mask,
+                     second, tick, stamped, stamped - ts_edge_from(early_ps) + 1, window));
+    end else if (again && stamp_in(again_first, again_last, second, tick, time_valid, valid_shown, stamped)) begin
+      note($sformatf("pass 0x%02h: time stamp %0d.%0d is the time at ts edge %0d, edge %0d from the request made again at %0.2f ns after a time reset",
+                     pass.mask, second, tick, stamped, stamped - ts_edge_from(again_early_ps) + 1, again_early_ps / 1000.0));
+    end else begin
+      message = $sformatf("result beam %0d time stamp %0d.%0d (%s) is not the time at the edges its snapshot takes: %s",
+                          beam, second, tick, stamp_text(valid_shown, time_valid), window);
+      if (in_time) message = {message, ", ts edges ", edges_text(first_edge, last_edge)};
+      if (again) message = {message, ", or after the time reset ", edges_text(again_first, again_last)};
+      fail(message);
+    end
+  endtask
+
   task automatic check_result(input packet_t packet);
     logic [31:0] word1;
     logic [31:0] word2;
@@ -776,10 +1021,6 @@ module sextans_ssb_tb;
     bit overlap;
     bit detected;
     int sinr;
-    longint low;
-    longint high;
-    longint released;
-    bit stamp_ok;
 
     word1 = packet.payload[0];
     word2 = packet.payload[1];
@@ -838,20 +1079,7 @@ module sextans_ssb_tb;
     if (buffer_valid && passes[0].valid_known && word1[27] != passes[0].time_valid)
       fail($sformatf("result beam %0d carries another time valid flag than an earlier result of its pass", beam));
     if (!passes[0].stamp_known || buffer_valid && !passes[0].valid_known) begin
-      if (passes[0].start_ts < 0) passes[0].start_ts = passes[0].accepted_ts;
-      low = passes[0].accepted_ts - 4;
-      high = passes[0].start_ts + stamp_slack;
-      if (reset_between(low, high, released) && released + 16 > high) high = released + 16;
-      stamp_ok = 1'b0;
-      for (longint cycle = low; cycle <= high; cycle++) begin
-        if (stamp_at(cycle, packet.payload[4], packet.payload[5][23:0], word1[27], buffer_valid)) begin
-          stamp_ok = 1'b1;
-          break;
-        end
-      end
-      if (!stamp_ok)
-        fail($sformatf("result beam %0d time stamp %0d.%0d (%s) does not match the time port between ts cycles %0d and %0d",
-                       beam, packet.payload[4], packet.payload[5][23:0], stamp_text(buffer_valid, word1[27]), low, high));
+      check_stamp(beam, packet.payload[4], packet.payload[5][23:0], word1[27], buffer_valid);
       passes[0].stamp_known = 1'b1;
       passes[0].second = packet.payload[4];
       passes[0].tick = packet.payload[5][23:0];
@@ -877,8 +1105,11 @@ module sextans_ssb_tb;
     if (word[8] && passes[0].any_seen) fail("a refused pass sent results");
     if (!word[8] && !passes[0].packet_reset && passes[0].seen != passes[0].mask)
       fail($sformatf("pass over 0x%02h sent results for 0x%02h", passes[0].mask, passes[0].seen));
+    if (passes.size() > 1 && passes[1].after_pass) begin
+      passes[1].pass_last_ps = last_load_ps();
+      passes[1].pass_back_ps = back_load_ps();
+    end
     void'(passes.pop_front());
-    if (passes.size() > 0 && passes[0].start_ts < 0) passes[0].start_ts = ts_cycle;
   endtask
 
   // Waiting for packets
@@ -1012,10 +1243,14 @@ module sextans_ssb_tb;
       default: begin
         ts_rst_n = 1'b0;
         time_events.push_back('{cycle: ts_cycle + 1, kind: EVENT_RESET, second: 0});
+        ts_resets.push_back('{fall_ps: now_ps(), rise_edge: -1});
       end
     endcase
     if (domain <= 1) begin
       reset_epoch++;
+      replies_asked = replies_sent;
+      write_unsettled = 1'b1;
+      reference_open = 1'b0;
       if (out_open && out_remaining > 0) out_abandon_allowed = 1'b1;
       out_open = 1'b0;
       out_remaining = 0;
@@ -1063,10 +1298,11 @@ module sextans_ssb_tb;
         #(ts_period / 4.0);
         ts_rst_n = 1'b1;
         ts_reset_input_high_since = ts_cycle;
+        ts_resets[ts_resets.size() - 1].rise_edge = ts_cycle;
+        time_events.push_back('{cycle: ts_cycle + 1, kind: EVENT_RELEASE, second: 0});
         @(posedge ts_clk);
         @(posedge ts_clk);
         release_cycle[3] = ts_cycle;
-        time_events.push_back('{cycle: ts_cycle, kind: EVENT_RELEASE, second: 0});
       end
     endcase
   endtask
@@ -1080,6 +1316,7 @@ module sextans_ssb_tb;
     rx_rst_n = 1'b0;
     ts_rst_n = 1'b0;
     time_events.push_back('{cycle: ts_cycle + 1, kind: EVENT_RESET, second: 0});
+    ts_resets.push_back('{fall_ps: now_ps(), rise_edge: -1});
     powered_up = 1'b1;
     repeat (8) @(posedge ts_clk);
     release_reset(3);
@@ -1169,8 +1406,11 @@ module sextans_ssb_tb;
     load_case(name);
     case_sample_count = case_meta[0];
     early_words = 0;
+
+    // Hold each detect header until the replies and passes ahead of it are out, so that the header edge fixes the
+    // start of its pass and the edge of its time stamp. The cases leave the pass start to the bench in any event.
     for (int n = 0; n < case_meta[1]; n++) begin
-      input_queue.push_back(case_packets[n]);
+      input_queue.push_back(case_packets[n] | {24'd0, is_detect(case_packets[n]), 39'd0});
       if (case_packets[n][63:40] == 0) early_words++;
     end
     compare_count = case_meta[2];
