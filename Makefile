@@ -71,13 +71,15 @@ finish: eco
 
 flow: finish
 
-# Everything from a clean checkout to GDS, then sign-off and the project's own checks; hours, so outside CI.
+# Everything from a clean checkout to GDS and the hand-off views, then sign-off and the project's own checks; hours,
+# so outside CI. The views come first, since sign-off compares the committed ones with them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-signoff: finish
+signoff: finish views
 	@status=0; \
 	signoff run signoff/sextans_ssb.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	if [ -f mk/own_checks.mk ]; then $(MAKE) own-checks || status=1; else echo "mk/own_checks.mk is missing"; status=1; fi; \
+	$(MAKE) check-views-bad || status=1; \
 	exit $$status
 
 # Flow through global placement, with the checks that CI holds it to
@@ -124,3 +126,6 @@ layout-picture:
 
 # The project's own checks
 -include mk/own_checks.mk
+
+# Hand-off views
+include mk/views.mk

@@ -66,6 +66,62 @@ on Metal2 and Metal3: samples and GPS on the west edge, packets on the east
 edge, and clocks, resets and test pins on the south edge in the gap between
 the south SRAMs. No signal is routed above Metal5.
 
+Views
+-----
+
+``make views`` writes the hand-off views of the final database into
+build/views. The LEF abstract and the six Liberty models are also committed
+in views/ (``make views-update`` copies them there), and sign-off checks that
+the committed files equal the ones just built.
+
+================================= ==============================================
+File in build/views               Contents
+================================= ==============================================
+sextans_ssb.gds                   layout, as the finish stage streamed it
+sextans_ssb.lef                   abstract with antenna areas
+sextans_ssb_func_CORNER.lib       timing model of the functional mode
+sextans_ssb_shift_CORNER.lib      timing model of shift mode
+sextans_ssb.v                     scan-inserted netlist
+sextans_ssb_scan.json             scan chains and test setup
+sextans_ssb_CORNER.spef           parasitics of each corner
+sextans_ssb_func.sdc              functional constraints as the timer read them
+sextans_ssb_shift.sdc             shift constraints as the timer read them
+reports/hold_MODE_CORNER.rpt      hold slack and hold-buffer share
+reports/clock_MODE_CORNER.rpt     insertion delay and skew of each domain
+================================= ==============================================
+
+CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C. The slow SPEF
+has the extracted capacitance scaled by 1.12 (maximum RC) and the fast one by
+0.88 (minimum RC), as sign-off extracts this kit.
+
+Each Liberty model is written in a session that loads its corner alone, on
+propagated clocks and that corner's SPEF. With several corners loaded, the
+fast model would get the slow corner's clock-to-output and hide hold misses
+at the top. The models are written from the mode's constraints without
+set_driving_cell, so that no driver is counted into the arcs, and their
+arcs carry no derate. Your top applies its own drivers and derates. The
+clock inputs carry the partition's insertion delay as clock tree path arcs.
+The shift models time scan_in and scan_out against scan_clk.
+
+The abstract obstructs Metal1 to Metal5 over the whole die and TopMetal1 over
+the grid, so the top can route over the partition only on TopMetal2, between
+the supply straps. OpenROAD's abstract has no antenna values, so each signal
+pin is given them from the final database and the kit's cell LEFs: the gate
+area of the cells on its net (ANTENNAGATEAREA), the diffusion area of its
+drivers and diodes (ANTENNADIFFAREA) and its wire area inside the partition
+on each layer (ANTENNAPARTIALMETALAREA, vias left out). Your router can then
+judge the antenna ratio of a net that crosses the edge.
+
+The SDC files are written by the timer after it read the constraints with
+all three corners loaded. They need no sign-off helper, and each port budget
+refers to the register nearest the clock's mean arrival over the corners.
+
+The scan file lists each of the 36 chains with its scan_in and scan_out
+ports, the clock tree that it hangs on, its length and its flops in shift
+order from scan_in, as traced through the final netlist. Its setup holds
+test_mode, scan_en and the four resets at 1, and shifts on the rising edge of
+scan_clk at 25 MHz.
+
 Scan
 ----
 

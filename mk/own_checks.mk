@@ -7,7 +7,9 @@ CHECK_CORNERS ?= slow typ fast
 CHECK_MODES ?= func shift
 SPEF_DIR ?= build/signoff/full/parasitics
 CHECK_OPENROAD = openroad -no_init -no_splash -exit
-OWN_CHECK_TARGETS = outline-report scan-flush x-check clock-report hold-report
+OWN_CHECK_TARGETS = outline-report scan-flush x-check clock-report hold-report check-views
+# The views check reads the final views, which CI does not build, so make signoff runs its bad case after the views
+OWN_CHECK_BAD_TARGETS = $(addsuffix -bad,$(filter-out check-views,$(OWN_CHECK_TARGETS)))
 
 .PHONY: own-checks own-checks-bad outline-report scan-flush x-check x-check-synth x-check-final clock-report hold-report \
   outline-report-bad scan-flush-bad x-check-bad clock-report-bad hold-report-bad
@@ -15,7 +17,7 @@ OWN_CHECK_TARGETS = outline-report scan-flush x-check clock-report hold-report
 # Run every check, so that one miss does not hide the others, and fail at the end
 own-checks own-checks-bad:
 	@status=0; \
-	for target in $(if $(filter own-checks-bad,$@),$(addsuffix -bad,$(OWN_CHECK_TARGETS)),$(OWN_CHECK_TARGETS) x-check-final); do \
+	for target in $(if $(filter own-checks-bad,$@),$(OWN_CHECK_BAD_TARGETS),$(OWN_CHECK_TARGETS) x-check-final); do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \
