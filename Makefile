@@ -13,7 +13,7 @@ OPENROAD = openroad -no_init -no_splash -exit
 LIBRARY = flow/settings.tcl flow/common.tcl
 CONSTRAINTS = constraints/func.sdc constraints/flow.sdc
 
-.PHONY: synth floorplan place_global place cts groute route eco finish flow signoff ci ci-place early check-floorplan check-floorplan-bad timing-func timing-shift clean-flow
+.PHONY: known-misses synth floorplan place_global place cts groute route eco finish flow signoff ci ci-place early check-floorplan check-floorplan-bad timing-func timing-shift clean-flow
 
 # Synthesis
 synth:
@@ -98,6 +98,10 @@ early: place_global
 # Continuous integration, the test command
 ci:
 	bash scripts/run_ci.sh
+
+# Tests that fail on the frozen RTL, each listed in the README as a known fault
+known-misses:
+	BUILD_DIR=$(abspath build) sh tests/timestamp/run.sh +core_reset_clock_stopped
 
 # Floorplan and scan targets on the placed design
 check-floorplan:

@@ -6,6 +6,62 @@ five clock inputs and four reset inputs. This page lists what the chip
 around it must provide, and what the receiver of its packets must do with
 them. Ports, packets and registers are in the interface document.
 
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of the final database into
+build/views. The LEF abstract and the six Liberty models are also committed
+in views/ (``make views-update`` copies them there), and sign-off checks that
+the committed files equal the ones just built.
+
+================================= ==============================================
+File in build/views               Contents
+================================= ==============================================
+sextans_ssb.gds                   layout, as the finish stage streamed it
+sextans_ssb.lef                   abstract with antenna areas
+sextans_ssb_func_CORNER.lib       timing model of the functional mode
+sextans_ssb_shift_CORNER.lib      timing model of shift mode
+sextans_ssb.v                     scan-inserted netlist
+sextans_ssb_scan.json             scan chains and test setup
+sextans_ssb_CORNER.spef           parasitics of each corner
+sextans_ssb_func.sdc              functional constraints as the timer read them
+sextans_ssb_shift.sdc             shift constraints as the timer read them
+reports/hold_MODE_CORNER.rpt      hold slack and hold-buffer share
+reports/clock_MODE_CORNER.rpt     insertion delay and skew of each domain
+================================= ==============================================
+
+CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C. The slow SPEF
+has the extracted capacitance scaled by 1.12 (maximum RC) and the fast one by
+0.88 (minimum RC), as sign-off extracts this kit.
+
+Each Liberty model is written in a session that loads its corner alone, on
+propagated clocks and that corner's SPEF. With several corners loaded, the
+fast model would get the slow corner's clock-to-output and hide hold misses
+at the top. The models are written from the mode's constraints without
+set_driving_cell, so that no driver is counted into the arcs, and their
+arcs carry no derate. Your top applies its own drivers and derates. The
+clock inputs carry the partition's insertion delay as clock tree path arcs.
+The shift models time scan_in and scan_out against scan_clk.
+
+The abstract obstructs Metal1 to Metal5 over the whole die and TopMetal1 over
+the grid, so the top can route over the partition only on TopMetal2, between
+the supply straps. OpenROAD's abstract has no antenna values, so each signal
+pin is given them from the final database and the kit's cell LEFs: the gate
+area of the cells on its net (ANTENNAGATEAREA), the diffusion area of its
+drivers and diodes (ANTENNADIFFAREA) and its wire area inside the partition
+on each layer (ANTENNAPARTIALMETALAREA, vias left out). Your router can then
+judge the antenna ratio of a net that crosses the edge.
+
+The SDC files are written by the timer after it read the constraints with
+all three corners loaded. They need no sign-off helper, and each port budget
+refers to the register nearest the clock's mean arrival over the corners.
+
+The scan file lists each of the 36 chains with its scan_in and scan_out
+ports, the clock tree that it hangs on, its length and its flops in shift
+order from scan_in, as traced through the final netlist. Its setup holds
+test_mode, scan_en and the four resets at 1, and shifts on the rising edge of
+scan_clk at 25 MHz.
+
 Clocks
 ------
 
@@ -30,12 +86,24 @@ Resets
 ------
 
 Each domain has its own active-low reset. You can assert a reset at any
-time, without a clock, and release it at any time. The block releases it on
-the second edge of the domain's clock. The interface document gives what a
+time, without a clock, and release it at any time, with one exception given
+below. The block releases it on the second edge of the domain's clock. The interface document gives what a
 reset of each domain alone does to the rest of the block. After a core or pkt
 reset alone, a packet in progress is abandoned in both directions. A receiver
 of packets must therefore drop a partly received packet when the next word
 with pkt_out_first = 1 arrives, and a sender must start again with a header.
+
+Release core_rst_n only while core_clk runs. In this release, a core reset
+that is asserted and released while core_clk is stopped and ts_clk runs
+leaves the time stamp handshake held in reset once core_clk starts again,
+when the stop outlasts the few ts_clk cycles that the time side takes to
+leave its own link reset (seen with stops of 1 us and more, not with 400 ns
+and less). Every detect pass then waits for its time stamp and sends no
+result and no pass end, until the next core reset that is released with
+core_clk running. The cause is that the core side learns of the time side's
+reset only by sampling it with core_clk. The unit bench shows it with
+``sh tests/timestamp/run.sh +core_reset_clock_stopped`` (``make
+known-misses``), which fails.
 
 Using the results
 -----------------
@@ -106,9 +174,9 @@ The signal pins are on Metal3 on the west and east edges and on Metal2 on
 the south edge. Samples and GPS time are on the west edge, packets on the
 east edge, and clocks, resets and test pins in the 130 um gap between the
 south SRAMs. The north edge has no pins. No signal is routed above Metal5,
-and the LEF abstract blocks Metal1 to Metal5 and TopMetal1 over the whole
-block, so the chip routes over it on TopMetal2 only, between the supply
-straps.
+and the LEF abstract blocks Metal1 to Metal5 over the whole die and
+TopMetal1 over the grid, so the chip routes over the block on TopMetal2 only,
+between the supply straps.
 
 Fill, density and antennas
 --------------------------
@@ -122,67 +190,38 @@ inputs and SRAM output loads, because the SRAMs' abstracts carry no antenna
 figures. The LEF abstract gives gate and diffusion areas on the block's
 signal pins, so the chip's router can judge wires that cross the edge.
 
-Views
------
-
-``make views`` writes the hand-off views of the final database into
-build/views. The LEF abstract and the six Liberty models are also committed
-in views/ (``make views-update`` copies them there), and sign-off checks that
-the committed files equal the ones just built.
-
-================================= ==============================================
-File in build/views               Contents
-================================= ==============================================
-sextans_ssb.gds                   layout, as the finish stage streamed it
-sextans_ssb.lef                   abstract with antenna areas
-sextans_ssb_func_CORNER.lib       timing model of the functional mode
-sextans_ssb_shift_CORNER.lib      timing model of shift mode
-sextans_ssb.v                     scan-inserted netlist
-sextans_ssb_scan.json             scan chains and test setup
-sextans_ssb_CORNER.spef           parasitics of each corner
-sextans_ssb_func.sdc              functional constraints as the timer read them
-sextans_ssb_shift.sdc             shift constraints as the timer read them
-reports/hold_MODE_CORNER.rpt      hold slack and hold-buffer share
-reports/clock_MODE_CORNER.rpt     insertion delay and skew of each domain
-================================= ==============================================
-
-CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C. The slow SPEF
-has the extracted capacitance scaled by 1.12 (maximum RC) and the fast one by
-0.88 (minimum RC), as sign-off extracts this kit.
-
-Each Liberty model is written in a session that loads its corner alone, on
-propagated clocks and that corner's SPEF. With several corners loaded, the
-fast model would get the slow corner's clock-to-output and hide hold misses
-at the top. The models are written from the mode's constraints without
-set_driving_cell, so that no driver is counted into the arcs, and their
-arcs carry no derate. Your top applies its own drivers and derates. The
-clock inputs carry the partition's insertion delay as clock tree path arcs.
-The shift models time scan_in and scan_out against scan_clk.
-
-The abstract obstructs Metal1 to Metal5 over the whole die and TopMetal1 over
-the grid, so the top can route over the partition only on TopMetal2, between
-the supply straps. OpenROAD's abstract has no antenna values, so each signal
-pin is given them from the final database and the kit's cell LEFs: the gate
-area of the cells on its net (ANTENNAGATEAREA), the diffusion area of its
-drivers and diodes (ANTENNADIFFAREA) and its wire area inside the partition
-on each layer (ANTENNAPARTIALMETALAREA, vias left out). Your router can then
-judge the antenna ratio of a net that crosses the edge.
-
-The SDC files are written by the timer after it read the constraints with
-all three corners loaded. They need no sign-off helper, and each port budget
-refers to the register nearest the clock's mean arrival over the corners.
-
-The scan file lists each of the 36 chains with its scan_in and scan_out
-ports, the clock tree that it hangs on, its length and its flops in shift
-order from scan_in, as traced through the final netlist. Its setup holds
-test_mode, scan_en and the four resets at 1, and shifts on the rising edge of
-scan_clk at 25 MHz.
-
 Scan
 ----
 
-Every flop is on a scan chain. Chains are stitched inside one clock domain
-in placement order, and the chain definition is written with the netlist.
-In shift mode (test_mode = 1, scan_en = 1) every domain runs on scan_clk,
-resets are held released, every clock gate is enabled, and no SRAM is
-written. Capture is not a supported mode of this partition.
+Every flop is on one of 36 scan chains, stitched inside one clock domain in
+placement order. No chain ends on the first stage of a synchronizer.
+
+========== ====== ==============
+Domain     Chains Flops a chain
+========== ====== ==============
+core_clk   32     223 to 229
+rx_clk     2      140 and 141
+ts_clk     1      161
+pkt_clk    1      77
+========== ====== ==============
+
+To shift, hold test_mode, scan_en and the four resets at 1 and clock
+scan_clk at 25 MHz. Every domain then runs on scan_clk, every clock gate is
+enabled and no SRAM is written. A chain shifts on the rising edge of
+scan_clk, and scan_out follows its last flop, so a pattern appears at
+scan_out after as many edges as the chain has flops. build/views/
+sextans_ssb_scan.json gives each chain's ports, domain, length and flops.
+Capture is not a supported mode of this partition.
+
+What was not analysed
+---------------------
+
+- Crosstalk, electromigration and dynamic IR drop were not analysed.
+- The SRAMs are black boxes in DRC and LVS: their layouts are taken from the
+  kit as they are, and only their pins are compared.
+- Every timing figure through an SRAM rests on the kit's SRAM timing models.
+- The static IR drop was computed with the block fed over all its TopMetal2
+  straps, not from the chip's bumps.
+- Density rules and fill are left to the chip, as described above.
+- The antenna figures of the LEF abstract have not yet been used by a router
+  at the chip level.

@@ -10,5 +10,5 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-s
   "$root/rtl/ssb_sync.sv" "$root/rtl/ssb_reset_sync.sv" "$root/rtl/ssb_timestamp.sv" \
   "$root/tests/timestamp/tb_timestamp.sv" > "$work/build.log"
 echo "running"
-"$work/obj/tb_timestamp" | tee "$work/run.log"
+"$work/obj/tb_timestamp" "$@" | tee "$work/run.log"
 grep -q " 0 failed" "$work/run.log"

@@ -287,6 +287,23 @@ module tb_timestamp;
     expect_stamp = 1'b1;
     snapshot("after short core reset", 32'd3000, 1'b1);
 
+    // Core reset asserted and released while core_clk is stopped for 1 us
+    if ($test$plusargs("core_reset_clock_stopped")) begin
+      $display("core reset with core_clk stopped: a stamp must follow once core_clk runs again");
+      ts_cycles(1);
+      expect_stamp = 1'b0;
+      core_clock_on = 1'b0;
+      core_rst_raw_n = 1'b0;
+      ts_cycles(3);
+      core_rst_raw_n = 1'b1;
+      ts_cycles(10);
+      core_clock_on = 1'b1;
+      ts_cycles(40);
+      check("no stamp after core reset without core_clk", stray_stamps == 0);
+      expect_stamp = 1'b1;
+      snapshot("after core reset without core_clk", 32'd3000, 1'b1);
+    end
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -40,13 +40,13 @@ otherwise.
 | Hold in func, slow / typ / fast | >= 0 | +0.196 / +0.125 / +0.060 ns | sign-off slack |
 | Hold in shift, slow / typ / fast | >= 0 | +0.196 / +0.125 / +0.060 ns | sign-off slack |
 | Slew, capacitance, fanout (8, clocks too) | Liberty and SDC | no pin over, every mode and corner | sign-off electrical |
-| Hold buffers and delay cells | < 8% of cell area | 1.10% | scripts/hold_report.tcl |
+| Hold buffers and delay cells | < 8% of cell area | 1.10% (655 hold buffers, 6 other delay cells) | scripts/hold_report.tcl |
 | Skew per domain, SRAM pins included | <= 0.6 ns | 0.463 ns (core_clk, slow); pkt 0.056, rx 0.223, ts 0.050 | scripts/clock_report.tcl |
 | Skew core_clk/pkt_clk at crossing flops, divider offset 0 to 0.35 ns | <= 0.6 ns | 0.259 ns (slow) | scripts/clock_report.tcl |
 | Insertion delay | <= 2.7 ns | 2.469 ns (core_clk, slow, shift); 1.092 ns at fast | scripts/clock_report.tcl |
 | Domains matched for shift mode | <= 0.2 ns | 0.187 ns (slow), 0.124 (typ), 0.087 (fast) | scripts/clock_report.tcl |
 | Aspect ratio | <= 1.6 | 1.233 (core 1836.96 x 1489.32 um) | scripts/outline_report.tcl |
-| Die | | 1857.12 x 1512.00 um, 2,807,965 um2 | scripts/outline_report.tcl |
+| Die area (goal) | <= 2,810,000 um2 | 1857.12 x 1512.00 um, 2,807,965 um2 | sign-off goals |
 | Starting utilization | 56% | 55.90% at the floorplan, 60.97% routed | flow reports |
 | Static IR drop, VDD / VSS | <= 3% | 0.122% / 0.103% at 39.33 mW, fed over all TopMetal2 pins | sign-off ir |
 | DRC, LVS | 0 | 0 violations (density not checked); LVS PASS | sign-off drc, lvs |
@@ -78,7 +78,19 @@ Not applicable in that run: frozen (no frozen database is named), rebuilt
 timing across a hierarchy does not apply), faults (no project fault is
 listed), record (the run recorded runs/signoff.csv).
 
-Open or weak, though nothing fails on them:
+A known fault of the frozen RTL, with a test that fails on it
+(`make known-misses`):
+- A core reset that is asserted and released while core_clk is stopped and
+  ts_clk runs, for 1 us or more, leaves the time stamp handshake held in
+  reset, and detect passes then hang until the next core reset released
+  with core_clk running. The unit bench's case `+core_reset_clock_stopped`
+  fails on it (4 of 99 checks: no stamp arrives). The integration notes
+  require core_rst_n to be released only while core_clk runs. The cause is
+  that the core side sees the time side's link reset only by sampling it
+  with core_clk. It is not fixed in this release, because a fix changes the
+  netlist and needs a new layout.
+
+Open or weak, though no sign-off check fails on them:
 - DRC ran without the density rules (sign-off notes that density was not
   checked), and no metal or active fill for density has been added to the
   block.
@@ -87,10 +99,33 @@ Open or weak, though nothing fails on them:
   requirements set no pull-in range.
 - The instance count is above the plan's estimate of 33,000
   (runs/first_synthesis.rst).
-- Four mutants survive (12, 102, 106, 108). Each changes nothing that the
-  interface defines, as far as the analysis behind the bench went, but no
-  proof settled them.
-- The bench's time-stamp check accepts a window of about 20 ticks.
+- Four mutants survive: 29 of 30 and 17 of 20 are caught. None is shown by a
+  port or a register read-back, for the reasons below, which come from
+  reading the mutated lines and from running all 12 bench runs on each
+  mutation applied by hand, with identical output. None is proved.
+  - 12 (u_timestamp.u_acknowledge_sync.sync_meta never reset): the stage
+    copies the acknowledgement on every core_clk edge, and the
+    acknowledgement is 0 whenever the core side leaves its link reset with
+    core_clk running. With core_clk stopped over a ts reset, the stamp is the
+    same and arrives one core_clk cycle earlier, a latency that the
+    interface leaves open.
+  - 102 (u_rotator.rotated_valid never reset): the synchronized core reset
+    lasts at least two core_clk edges, and the first of them loads the reset
+    value. The one extra load of the SRAM write data reaches no array, since
+    every write loads the data again in its own cycle.
+  - 106 (u_correlator.lag_base bit 4 inverted on the hold path): it flips
+    only in slots lost to the accumulator, and each such slot is followed by
+    an accumulator write to the same beam, which sets the overlap flag. The
+    interface gives such results no defined value. The only change seen was
+    in the overlapped result of beam 3 in the busy run.
+  - 108 (u_measure.read_lane bit 1 stuck at 0 while idle): the idle value
+    reaches only the item value in cycles whose valid flag is clear, and the
+    next group resets the lane before it reads.
+- The time-stamp check accepts the stamp of the second or the third ts_clk
+  edge after the request toggles, the spread that the crossing allows
+  (doc/interface.rst). A design that always stamped one edge late would
+  pass. All 24 stamps of the bench came from the second edge. The time
+  stamp unit bench still accepts any tick between request and arrival.
 - Hold margin at the fast corner is 0.060 ns, near the ECO's 0.05 ns target.
 
 The RTL was frozen at 9c14b62, once coverage passed. Later RTL changes need a
@@ -129,4 +164,5 @@ result and is not committed.
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run, the project's own checks and the views check's bad case (about 2 h on 8 threads, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make views` | the hand-off views of the final database in build/views (doc/integration.rst); `make views-update` copies the LEF and Liberty files into views/ |
 | `make check-views` | pins of the LEF, the Liberty models and the netlist against each other, and each model's clock-to-output against its corner timed alone; `make check-views-bad` must see it fail on a dropped pin and a model written with two corners loaded |
+| `make known-misses` | the tests that fail on the frozen RTL, listed above; it fails |
 | `python3 model/generate_cases.py` | regenerates tests/cases (`--check` compares) |
