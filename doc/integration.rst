@@ -14,25 +14,27 @@ build/views. The LEF abstract and the six Liberty models are also committed
 in views/ (``make views-update`` copies them there), and sign-off checks that
 the committed files equal the ones just built.
 
-================================= ==============================================
-File in build/views               Contents
-================================= ==============================================
-sextans_ssb.gds                   layout, as the finish stage streamed it
-sextans_ssb.lef                   abstract with antenna areas
-sextans_ssb_func_CORNER.lib       timing model of the functional mode
-sextans_ssb_shift_CORNER.lib      timing model of shift mode
-sextans_ssb.v                     scan-inserted netlist
-sextans_ssb_scan.json             scan chains and test setup
-sextans_ssb_CORNER.spef           parasitics of each corner
-sextans_ssb_func.sdc              functional constraints as the timer read them
-sextans_ssb_shift.sdc             shift constraints as the timer read them
-reports/hold_MODE_CORNER.rpt      hold slack and hold-buffer share
-reports/clock_MODE_CORNER.rpt     insertion delay and skew of each domain
-================================= ==============================================
+================================= ============================================= ===========================
+File in build/views               Contents                                      Make target
+================================= ============================================= ===========================
+sextans_ssb.gds                   layout, as the finish stage streamed it       view-copies
+sextans_ssb.lef                   abstract with antenna areas                   view-abstract
+sextans_ssb_func_CORNER.lib       timing model of the functional mode           view-lib-func-CORNER
+sextans_ssb_shift_CORNER.lib      timing model of shift mode                    view-lib-shift-CORNER
+sextans_ssb.v                     scan-inserted netlist                         view-copies
+sextans_ssb_scan.json             scan chains and test setup                    view-scan
+sextans_ssb_CORNER.spef           parasitics of each corner                     view-copies
+sextans_ssb_func.sdc              functional constraints as the timer read them view-sdc-func
+sextans_ssb_shift.sdc             shift constraints as the timer read them      view-sdc-shift
+reports/hold_MODE_CORNER.rpt      hold slack and hold-buffer share              view-report-hold-MODE-CORNER
+reports/clock_MODE_CORNER.rpt     insertion delay and skew of each domain       view-report-clock-MODE-CORNER
+================================= ============================================= ===========================
 
-CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C. The slow SPEF
-has the extracted capacitance scaled by 1.12 (maximum RC) and the fast one by
-0.88 (minimum RC), as sign-off extracts this kit.
+In the Liberty and SPEF names CORNER is slow_1p08V_125C, typ_1p20V_25C or
+fast_1p32V_m40C. In the report names and the make targets it is slow, typ or
+fast, and MODE is func or shift. The slow SPEF has the extracted capacitance
+scaled by 1.12 (maximum RC) and the fast one by 0.88 (minimum RC), as
+sign-off extracts this kit.
 
 Each Liberty model is written in a session that loads its corner alone, on
 propagated clocks and that corner's SPEF. With several corners loaded, the
@@ -223,5 +225,6 @@ What was not analysed
 - The static IR drop was computed with the block fed over all its TopMetal2
   straps, not from the chip's bumps.
 - Density rules and fill are left to the chip, as described above.
-- The antenna figures of the LEF abstract have not yet been used by a router
-  at the chip level.
+- The LEF abstract, its antenna figures and its obstructions, which cover
+  the pins' own layers up to the die edge, have not yet been read by a
+  router at the chip level.
