@@ -34,7 +34,10 @@ In the Liberty and SPEF names CORNER is slow_1p08V_125C, typ_1p20V_25C or
 fast_1p32V_m40C. In the report names and the make targets it is slow, typ or
 fast, and MODE is func or shift. The slow SPEF has the extracted capacitance
 scaled by 1.12 (maximum RC) and the fast one by 0.88 (minimum RC), as
-sign-off extracts this kit.
+sign-off extracts this kit. The scale is carried by the capacitance unit in
+each file's header (``*C_UNIT 1.12 PF`` at slow, ``*C_UNIT 0.88 PF`` at fast),
+so the three files hold the same numbers and differ only in that line. Make
+sure that your extraction reader applies the unit.
 
 Each Liberty model is written in a session that loads its corner alone, on
 propagated clocks and that corner's SPEF. With several corners loaded, the

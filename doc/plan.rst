@@ -281,16 +281,16 @@ A group reads one sample word and one reference word every cycle for 256
 cycles and starts with at most 2 idle cycles. At LANES = 4 a pass over 8
 valid beams takes:
 
-=========================================== ========
+=========================================== ==============
 Item                                        Cycles
-=========================================== ========
+=========================================== ==============
 groups: 8 x (48 PSS + 32 DFT) x 256         163,840
-group switching, 640 x 2                      1,280
-waiting for tau, 8 x 12                          96
-SSS search of the last beam                   2,667
-last measurement and result                about 100
-pass                                       about 168,000
-=========================================== ========
+group switching, 640 x 2                    1,280
+waiting for tau, 8 x 12                     96
+SSS search of the last beam                 2,667
+last measurement and result                 about 100
+pass                                        about 168,000
+=========================================== ==============
 
 The limit is ``detect_cycles - 650000 / LANES <= 7500``, 170,000 cycles at
 4 lanes. The accumulator has priority on a beam SRAM, and each cycle it

@@ -42,20 +42,20 @@ at once: it found 7,996 endpoints to repair.
 The second route, in a separate build from the same clock-tree database, took
 1,566 s and 4.4 GB, with three antenna rounds (10, 2, then 0 nets):
 
-======================================  ==============  ==============
-Extracted, project's reports            first route     second route
-======================================  ==============  ==============
-hold slow, func / shift (ns)            0.101 / 0.101   0.225 / 0.104
-hold typical, func / shift (ns)         0.043 / 0.041   0.119 / 0.053
-hold fast, func / shift (ns)            -0.067 / -0.015 0.042 / 0.012
-hold buffers and delay cells            0.72%           1.27%
-core_clk insertion slow, max (ns)       2.495           2.464
-core_clk skew slow, all sinks (ns)      0.391           0.371
-domains matched, shift, slow (ns)       0.182           0.163
-core/pkt crossing skew, slow (ns)       0.309           0.301
-detailed-route violations               0               0
-antenna violations                      3               0
-======================================  ==============  ==============
+==================================  ===============  =============
+Extracted, project's reports        first route      second route
+==================================  ===============  =============
+hold slow, func / shift (ns)        0.101 / 0.101    0.225 / 0.104
+hold typical, func / shift (ns)     0.043 / 0.041    0.119 / 0.053
+hold fast, func / shift (ns)        -0.067 / -0.015  0.042 / 0.012
+hold buffers and delay cells        0.72%            1.27%
+core_clk insertion slow, max (ns)   2.495            2.464
+core_clk skew slow, all sinks (ns)  0.391            0.371
+domains matched, shift, slow (ns)   0.182            0.163
+core/pkt crossing skew, slow (ns)   0.309            0.301
+detailed-route violations           0                0
+antenna violations                  3                0
+==================================  ===============  =============
 
 Setup on the first route, extracted, was +0.476 ns at slow in functional mode.
 Sign-off of the first route passed drc, lvs, routing, placement, grid, power,

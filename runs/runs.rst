@@ -118,6 +118,15 @@ other files of this folder.
      - 0
      - 0
      - 980,723
+   * - release 1.0, make signoff --release from a clean checkout (runs/release_1_0.rst)
+     - ffed185
+     - GDS, views, whole sign-off: SIGNOFF PASS
+     - +0.168
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 980,723
 
 Closure by class
 ----------------

@@ -14,24 +14,54 @@ rx_clk, ts_clk, scan_clk), two modes (func, shift) and nine SRAMs.
 The picture is the routed design: eight beam SRAMs in two rows, the reference
 SRAM in the middle, samples and time on the west edge, packets on the east
 edge, clocks, resets and test in the south gap. The flow's finish stage draws
-it; this one is from the clean-checkout run below.
+it; this one is from the clean-checkout run of commit 89f7e19, whose layout
+the release run repeated byte for byte.
 
-**Status: SIGNOFF PASS.** `make signoff SIGNOFF_FLAGS=--record`, run from a
-clean checkout on the files of commit 89f7e19, rebuilt the design from RTL to
-GDS in 2 h 05 min and ended with `SIGNOFF PASS sextans_ssb: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record` (record does not apply
-to a run that records), and the project's own checks passed. Nothing is on
-the pending list. runs/signoff_clean.rst records the run: the clone was made
-at c331f2e, and two later commits (8b9ec43, the ECO script; 89f7e19, the
-emptied pending list) were pulled into it before any stage that reads their
-files had started.
+**Status: Release 1.0, SIGNOFF PASS under the release bars.** Release 1.0
+is commit ffed185 (tag v1.0). From a clean checkout of that commit,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt the design from RTL to GDS,
+wrote the hand-off views and ended, after 1 h 45 min on 8 threads, with
+`SIGNOFF PASS sextans_ssb: 31 passed; not applicable: frozen, levels,
+faults`. The project's own checks and the views check passed, and the views
+check failed its bad case as it must. Nothing is on the pending list.
+runs/release_1_0.rst records the run. One fault of the frozen RTL is known
+and listed below.
+
+## Release 1.0
+
+Release 1.0 is commit ffed185, tagged v1.0, signed off by the release run in
+runs/release_1_0.rst. The targets table and the lists of what is closed and
+what is open below are from that run. `make views` writes the hand-off views
+of the final database into build/views, and doc/integration.rst describes
+them for chip integration. The LEF and the six Liberty models are also
+committed in views/, and sign-off's rebuilt check compares them with the
+rebuilt ones on every whole run. GDS, netlist and SPEF are not committed.
+
+| View | File in build/views | Size (bytes) | Make target |
+| --- | --- | --- | --- |
+| Layout | sextans_ssb.gds | 60,727,678 | view-copies |
+| Abstract with antenna figures | sextans_ssb.lef | 66,012 | view-abstract |
+| Timing models, func, slow / typ / fast | sextans_ssb_func_CORNER.lib | 136,013 / 136,008 / 136,013 | view-lib-func-CORNER |
+| Timing models, shift, slow / typ / fast | sextans_ssb_shift_CORNER.lib | 105,982 / 105,977 / 105,982 | view-lib-shift-CORNER |
+| Scan-inserted netlist | sextans_ssb.v | 10,188,358 | view-copies |
+| Scan chains and test setup | sextans_ssb_scan.json | 389,579 | view-scan |
+| Parasitics, slow / typ / fast | sextans_ssb_CORNER.spef | 52,926,083 each (typ 3 bytes less) | view-copies |
+| Constraints, func / shift | sextans_ssb_func.sdc, sextans_ssb_shift.sdc | 142,139 / 57,510 | view-sdc-func, view-sdc-shift |
+| Hold reports with the hold-buffer share | reports/hold_MODE_CORNER.rpt | 943 to 983 each | view-report-hold-MODE-CORNER |
+| Clock reports, insertion delay per domain | reports/clock_MODE_CORNER.rpt | 1,606 to 1,988 each | view-report-clock-MODE-CORNER |
+
+CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C in the file
+names, and slow, typ or fast in the report names and make targets. MODE is
+func or shift.
 
 ## Targets and results
 
-Figures are from that run (files of commit 89f7e19, RTL frozen at 9c14b62):
+Figures are from the release run (commit ffed185, RTL frozen at 9c14b62):
 sign-off's figures and reports, and the project's own reports on the same
 final database with sign-off's SPEF of each corner, unless a row says
-otherwise.
+otherwise. The layout equals that of the earlier clean-checkout run of
+commit 89f7e19 (runs/signoff_clean.rst) byte for byte, so its figures are
+the same.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
@@ -45,12 +75,12 @@ otherwise.
 | Skew core_clk/pkt_clk at crossing flops, divider offset 0 to 0.35 ns | <= 0.6 ns | 0.259 ns (slow) | scripts/clock_report.tcl |
 | Insertion delay | <= 2.7 ns | 2.469 ns (core_clk, slow, shift); 1.092 ns at fast | scripts/clock_report.tcl |
 | Domains matched for shift mode | <= 0.2 ns | 0.187 ns (slow), 0.124 (typ), 0.087 (fast) | scripts/clock_report.tcl |
-| Aspect ratio | <= 1.6 | 1.233 (core 1836.96 x 1489.32 um) | scripts/outline_report.tcl |
+| Aspect ratio | <= 1.6 | core 1.233 (1836.96 x 1489.32 um), die 1.228 | floorplan report, scripts/outline_report.tcl |
 | Die area (goal) | <= 2,810,000 um2 | 1857.12 x 1512.00 um, 2,807,965 um2 | sign-off goals |
 | Starting utilization | 56% | 55.90% at the floorplan, 60.97% routed | flow reports |
 | Static IR drop, VDD / VSS | <= 3% | 0.122% / 0.103% at 39.33 mW, fed over all TopMetal2 pins | sign-off ir |
-| DRC, LVS | 0 | 0 violations (density not checked); LVS PASS | sign-off drc, lvs |
-| Detect pass, `detect_cycles - 650000 / lanes` | <= 7,500 | 222,160 - 216,667 = 5,493 | sign-off bench, workload run |
+| DRC, LVS | 0 | 0 violations in 590 rules (the release skips the kit's extra rules, and density is not checked; all 862 rules were clean on the same geometry in the run of 89f7e19); LVS PASS | sign-off drc, lvs |
+| Detect pass, `detect_cycles - 650000 / lanes` | <= 7,500 | 222,150 - 216,667 = 5,483 | sign-off bench, workload run |
 | Lanes | 3 to 6 | 3 | sign-off bench |
 | Sample drops in the workload | 0 | 0 | sign-off bench |
 | Instances | about 33,000 (estimate) | 39,645 logic cells at synthesis, buffers and ties aside; 55,436 routed | sign-off size, final report |
@@ -61,22 +91,22 @@ modelled.
 
 ## What is closed and what is open
 
-Closed, in the clean-checkout run: every check of the sign-off that applies
-to the block: lock, design, bench (12 runs), coverage (98.4% of lines, 98.0%
-of branches), mutants (29 of 30, 17 of 20 in control logic), gate-level
+Closed, in the release run: every check of the sign-off that applies to
+the block: lock, rebuilt (the committed LEF and six Liberty views equal the
+rebuilt ones), design, bench (12 runs), coverage (98.4% of lines, 98.0% of
+branches), mutants (29 of 30, 17 of 20 in control logic), gate-level
 simulation on the synthesized and final netlists, size, equivalence of the
 final and synthesized netlists, rtl, structure, crossings, placement,
 macros, grid, routing, antenna, power, IR drop, DRC, LVS, corners,
-parasitics, slack, clocks, electrical, sdc, constrained, exceptions and
-goals. The project's own clock tree and hold-share reports at every corner
-in both modes, the scan flush through all 36 chains, the four-state reset
-check on both netlists and the outline report pass, and CI (`make ci`)
-passes.
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals
+(die area among them) and record. The project's own clock tree and
+hold-share reports at every corner in both modes, the scan flush through all
+36 chains, the four-state reset check on both netlists, the outline report
+and the views check pass, and CI (`make ci`) passes.
 
-Not applicable in that run: frozen (no frozen database is named), rebuilt
-(no committed view), levels (one level: no hardened block inside, so flat
-timing across a hierarchy does not apply), faults (no project fault is
-listed), record (the run recorded runs/signoff.csv).
+Not applicable in that run: frozen (no frozen database is named), levels
+(one level: no hardened block inside, so flat timing across a hierarchy does
+not apply), faults (no project fault is listed).
 
 A known fault of the frozen RTL, with a test that fails on it
 (`make known-misses`):
@@ -87,8 +117,11 @@ A known fault of the frozen RTL, with a test that fails on it
   fails on it (4 of 99 checks: no stamp arrives). The integration notes
   require core_rst_n to be released only while core_clk runs. The cause is
   that the core side sees the time side's link reset only by sampling it
-  with core_clk. It is not fixed in this release, because a fix changes the
-  netlist and needs a new layout.
+  with core_clk. A change that resets the core side's synchronizer of the
+  time side's link flag (u_timestamp.u_time_reset_sync) with the core
+  domain's synchronized reset made the unit case pass (99 of 99 checks) in a
+  trial outside the repository. It is not in this release, because it
+  changes the netlist and needs a new layout.
 
 Open or weak, though no sign-off check fails on them:
 - DRC ran without the density rules (sign-off notes that density was not
@@ -102,7 +135,9 @@ Open or weak, though no sign-off check fails on them:
 - Four mutants survive: 29 of 30 and 17 of 20 are caught. None is shown by a
   port or a register read-back, for the reasons below, which come from
   reading the mutated lines and from running all 12 bench runs on each
-  mutation applied by hand, with identical output. None is proved.
+  mutation applied by hand. The output was identical for 12, 102 and 108,
+  and for 106 it differed only in a result that the interface leaves
+  undefined. None is proved.
   - 12 (u_timestamp.u_acknowledge_sync.sync_meta never reset): the stage
     copies the acknowledgement on every core_clk edge, and the
     acknowledgement is 0 whenever the core side leaves its link reset with
@@ -140,7 +175,7 @@ reason from a report, a review or a failing test.
 | model/ | Python reference model and the generator of tests/cases |
 | tb/ | self-checking top-level testbench |
 | tests/ | generated cases, the time stamp unit bench, bad inputs of the project's checks |
-| views/ | LEF abstract and Liberty timing models of the partition, as `make views` writes them |
+| views/ | LEF abstract and Liberty timing models of release 1.0, as `make views` writes them |
 | constraints/ | SDC by mode (func.sdc, shift.sdc) and the flow's SDC |
 | flow/ | Tcl flow: settings, synthesis, floorplan, power grid, scan, placement, clock tree, routing, post-route ECO, finish |
 | scripts/ | floorplan and scan check, scan flush, four-state check, clock and hold reports, CI steps |
