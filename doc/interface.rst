@@ -375,7 +375,10 @@ the request toggles, where k is in {2, 3} and the first edge at or after the
 toggle counts as 1. k is 2 when the first stage takes the toggle at T1. k is
 3 when the toggle falls in the first stage's setup and hold window at T1 and
 the stage settles to the old value, which is the spread of one ts_clk period
-that the asynchronous crossing allows.
+that the asynchronous crossing allows. That window is taken as the 9.5 ns up
+to and including T1, which covers the 8 ns bound on the request path into the
+first stage, the 0.43 ns by which core_clk can reach its latest flop after
+ts_clk reaches its earliest, and the stage's setup time at the slow corner.
 
 At 115.2 MHz core_clk and 10 MHz ts_clk these give:
 

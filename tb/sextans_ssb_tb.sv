@@ -195,8 +195,11 @@ module sextans_ssb_tb;
 
   // Clock edges in picoseconds
 
+  // Read the time into a real first, since Verilator truncates $realtime to whole ns inside an expression
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   function automatic longint core_period_ps();
@@ -898,29 +901,58 @@ module sextans_ssb_tb;
   endfunction
 
   // Snapshot latency. The request toggles GRANT_TO_REQUEST core_clk edges after the grant, and the stamp holds the
-  // time at ts_clk edge STAMP_EDGE or the next one, counting the first edge at or after the toggle as 1.
+  // time at ts_clk edge STAMP_EDGE, counting the first edge at or after the toggle as 1.
   localparam int GRANT_TO_REQUEST = 2;
   localparam int STAMP_EDGE = 2;
+
+  // Accept the next edge only when the toggle leads the first edge by LATE_WINDOW_PS or less. This covers the
+  // 8 ns bound on the request path, the 0.43 ns by which core_clk can reach its latest sink after ts_clk reaches
+  // its earliest, and the synchronizer flop's setup time, all at the slow corner.
+  localparam longint LATE_WINDOW_PS = 9_500;
 
   function automatic longint later(input longint first, input longint second);
     return first > second ? first : second;
   endfunction
 
-  function automatic bit stamp_in(input longint first_edge, input longint last_edge, input logic [31:0] second,
+  function automatic bit in_late_window(input longint toggle_ps);
+    return ts_edge_ps(ts_edge_from(toggle_ps)) - toggle_ps <= LATE_WINDOW_PS;
+  endfunction
+
+  // Try each core_clk edge that the ports leave open for the toggle
+  function automatic bit stamp_in(input longint early_ps, input longint late_ps, input logic [31:0] second,
                                   input logic [23:0] tick, input bit time_valid, input bit valid_shown,
-                                  output longint stamped);
-    for (stamped = first_edge; stamped <= last_edge; stamped++) begin
+                                  output longint toggle_ps, output longint stamped);
+    for (toggle_ps = core_edge_from(early_ps, 1'b1); toggle_ps <= late_ps; toggle_ps += core_period_ps()) begin
+      stamped = ts_edge_from(toggle_ps) + STAMP_EDGE - 1;
       if (stamp_at(stamped, second, tick, time_valid, valid_shown)) return 1'b1;
+      stamped++;
+      if (in_late_window(toggle_ps) && stamp_at(stamped, second, tick, time_valid, valid_shown)) return 1'b1;
     end
     return 1'b0;
   endfunction
 
-  function automatic string edges_text(input longint first_edge, input longint last_edge);
+  function automatic string edges_text(input longint early_ps, input longint late_ps);
+    bit listed[longint];
+    longint stamped;
     string text;
-    text = $sformatf("%0d (%s)", first_edge, time_of_edge(first_edge));
-    for (longint index = first_edge + 1; index <= last_edge; index++)
-      text = {text, $sformatf(", %0d (%s)", index, time_of_edge(index))};
+    for (longint toggle_ps = core_edge_from(early_ps, 1'b1); toggle_ps <= late_ps; toggle_ps += core_period_ps()) begin
+      stamped = ts_edge_from(toggle_ps) + STAMP_EDGE - 1;
+      listed[stamped] = 1'b1;
+      if (in_late_window(toggle_ps)) listed[stamped + 1] = 1'b1;
+    end
+    foreach (listed[index]) begin
+      if (text != "") text = {text, ", "};
+      text = {text, $sformatf("%0d (%s)", index, time_of_edge(index))};
+    end
     return text;
+  endfunction
+
+  function automatic string stamp_note(input longint stamped, input longint toggle_ps);
+    longint first_edge;
+    first_edge = ts_edge_from(toggle_ps);
+    return $sformatf("the time at ts edge %0d, edge %0d from a request toggle at %0.2f ns, %0.2f ns ahead of edge %0d",
+                     stamped, stamped - first_edge + 1, toggle_ps / 1000.0,
+                     (ts_edge_ps(first_edge) - toggle_ps) / 1000.0, first_edge);
   endfunction
 
   // Accept a pass's time stamp only from the ts_clk edges that its snapshot can take
@@ -936,8 +968,7 @@ module sextans_ssb_tb;
     longint again_late_ps;
     longint first_edge;
     longint last_edge;
-    longint again_first;
-    longint again_last;
+    longint toggle_ps;
     longint stamped;
     bit in_time;
     bit again;
@@ -987,8 +1018,6 @@ module sextans_ssb_tb;
       if (ts_resets[r].fall_ps <= capture_late_ps + 4 * core_ps && early_ps <= again_late_ps) begin
         in_time = ts_resets[r].fall_ps > capture_early_ps;
         again = 1'b1;
-        again_first = ts_edge_from(again_early_ps) + STAMP_EDGE - 1;
-        again_last = ts_edge_from(again_late_ps) + STAMP_EDGE;
       end
     end
 
@@ -996,17 +1025,18 @@ module sextans_ssb_tb;
       window = $sformatf("request toggle at %0.2f ns", early_ps / 1000.0);
     else
       window = $sformatf("request toggle between %0.2f and %0.2f ns", early_ps / 1000.0, late_ps / 1000.0);
-    if (in_time && stamp_in(first_edge, last_edge, second, tick, time_valid, valid_shown, stamped)) begin
-      note($sformatf("pass 0x%02h: time stamp %0d.%0d is the time at ts edge %0d, edge %0d from the %s", pass.mask,
-                     second, tick, stamped, stamped - ts_edge_from(early_ps) + 1, window));
-    end else if (again && stamp_in(again_first, again_last, second, tick, time_valid, valid_shown, stamped)) begin
-      note($sformatf("pass 0x%02h: time stamp %0d.%0d is the time at ts edge %0d, edge %0d from the request made again at %0.2f ns after a time reset",
-                     pass.mask, second, tick, stamped, stamped - ts_edge_from(again_early_ps) + 1, again_early_ps / 1000.0));
+    if (in_time && stamp_in(early_ps, late_ps, second, tick, time_valid, valid_shown, toggle_ps, stamped)) begin
+      note($sformatf("pass 0x%02h: time stamp %0d.%0d is %s (%s)", pass.mask, second, tick,
+                     stamp_note(stamped, toggle_ps), window));
+    end else if (again && stamp_in(again_early_ps, again_late_ps, second, tick, time_valid, valid_shown, toggle_ps,
+                                   stamped)) begin
+      note($sformatf("pass 0x%02h: time stamp %0d.%0d is %s, the request made again after a time reset", pass.mask,
+                     second, tick, stamp_note(stamped, toggle_ps)));
     end else begin
       message = $sformatf("result beam %0d time stamp %0d.%0d (%s) is not the time at the edges its snapshot takes: %s",
                           beam, second, tick, stamp_text(valid_shown, time_valid), window);
-      if (in_time) message = {message, ", ts edges ", edges_text(first_edge, last_edge)};
-      if (again) message = {message, ", or after the time reset ", edges_text(again_first, again_last)};
+      if (in_time) message = {message, ", ts edges ", edges_text(early_ps, late_ps)};
+      if (again) message = {message, ", or after the time reset ", edges_text(again_early_ps, again_late_ps)};
       fail(message);
     end
   endtask

@@ -34,11 +34,28 @@ module tb_timestamp;
   logic        model_pps_previous = 1'b1;
   logic [31:0] model_time_port = 32'd0;
 
+  // ts_clk edges, numbered from 1, and the model's tick just after each of the last 64
+  localparam int HISTORY = 64;
+  localparam longint TS_FIRST_EDGE_PS = 50_000;
+  localparam longint TS_PERIOD_PS = 100_000;
+  longint ts_edge_count = 0;
+  int tick_history[HISTORY];
+
+  // Snapshot latency as the interface gives it. The stamp is the time at edge STAMP_EDGE from the request toggle,
+  // or at the next edge only when the toggle leads the first edge by LATE_WINDOW_PS or less.
+  localparam int STAMP_EDGE = 2;
+  localparam longint LATE_WINDOW_PS = 9_500;
+
   int passed = 0;
   int failed = 0;
   int stamp_latency = 0;
 
   always #50 ts_clk = ~ts_clk;
+
+  always @(negedge ts_clk) begin
+    ts_edge_count++;
+    tick_history[ts_edge_count % HISTORY] = model_tick;
+  end
 
   always begin
     if (!core_clock_on) begin
@@ -123,35 +140,96 @@ module tb_timestamp;
     ts_cycles(2);
   endtask
 
-  // Request a stamp and check it against the model at request and arrival
+  // First ts_clk edge at or after a time
+  function automatic longint ts_edge_from(input longint at_ps);
+    if (at_ps <= TS_FIRST_EDGE_PS) return 1;
+    return (at_ps - TS_FIRST_EDGE_PS + TS_PERIOD_PS - 1) / TS_PERIOD_PS + 1;
+  endfunction
+
+  function automatic longint ts_edge_ps(input longint index);
+    return TS_FIRST_EDGE_PS + (index - 1) * TS_PERIOD_PS;
+  endfunction
+
+  // The tick count holds the time of each port edge from the next edge on
+  function automatic int port_tick(input longint index);
+    return tick_history[(index + 1) % HISTORY];
+  endfunction
+
+  // Check a stamp against the model at the edge that the request toggle gives
+  task automatic check_stamp(input string name, input logic [31:0] second, input logic time_valid,
+                             input longint toggle_ps, input int tick_request);
+    int waited;
+    int expected;
+    longint first_edge;
+    longint lead_ps;
+    longint stamped;
+    waited = 1;
+    while (!stamp_valid && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // Pick the edge: the usual one, else the next one inside the late window
+    first_edge = ts_edge_from(toggle_ps);
+    lead_ps = ts_edge_ps(first_edge) - toggle_ps;
+    stamped = first_edge + STAMP_EDGE - 1;
+    if (lead_ps <= LATE_WINDOW_PS && stamped + 2 <= ts_edge_count && int'(stamp_tick) == port_tick(stamped + 1))
+      stamped++;
+    expected = port_tick(stamped);
+
+    check({name, ": stamp arrives"}, stamp_valid);
+    check({name, ": second"}, stamp_second == second);
+    check({name, ": time valid"}, stamp_time_valid == time_valid);
+    check({name, ": model holds the stamped edge"}, stamped + 1 <= ts_edge_count && ts_edge_count - (stamped + 1) < HISTORY);
+    check({name, ": tick at the stamped edge"}, int'(stamp_tick) == expected);
+    check({name, ": holdover"}, stamp_holdover == (int'(stamp_tick) >= HOLDOVER_TICK));
+    $display("%-34s second %0d tick %0d valid %0b holdover %0b (edge %0d from the toggle, %0.2f ns ahead of the first, expected tick %0d)",
+             name, stamp_second, stamp_tick, stamp_time_valid, stamp_holdover, stamped - first_edge + 1,
+             lead_ps / 1000.0, expected);
+    stamp_latency = int'(stamp_tick) - tick_request;
+  endtask
+
+  // Read the time into a real first, since Verilator truncates $realtime to whole ns inside an expression
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  // Request a stamp. The core side takes the request on the next core_clk edge and toggles on the one after.
   task automatic snapshot(input string name, input logic [31:0] second, input logic time_valid);
     int tick_request;
-    int tick_arrival;
-    int waited;
     @(posedge ts_clk);
     @(negedge clk);
     tick_request = model_tick;
     snapshot_request = 1'b1;
     @(negedge clk);
     snapshot_request = 1'b0;
-    waited = 0;
-    while (!stamp_valid && waited < 400) begin
-      @(posedge clk);
-      waited++;
-    end
-    tick_arrival = model_tick;
-    check({name, ": stamp arrives"}, stamp_valid);
-    check({name, ": second"}, stamp_second == second);
-    check({name, ": time valid"}, stamp_time_valid == time_valid);
-    if (tick_request >= LAST_TICK) begin
-      check({name, ": tick saturated"}, stamp_tick == 24'(LAST_TICK));
+    @(posedge clk);
+    check_stamp(name, second, time_valid, now_ps(), tick_request);
+  endtask
+
+  // Request a stamp whose toggle falls on a rising ts_clk edge. core_clk is stopped with the request raised and
+  // restarted so that its second rising edge meets the next rising ts_clk edge.
+  task automatic snapshot_on_ts_edge(input string name, input logic [31:0] second, input logic time_valid);
+    int tick_request;
+    core_clock_on = 1'b0;
+    ts_cycles(1);
+    @(negedge ts_clk);
+    tick_request = model_tick;
+    snapshot_request = 1'b1;
+    if (clk) begin
+      #(50.0 - 17.36);
     end else begin
-      check({name, ": tick in window"}, int'(stamp_tick) >= tick_request - 1 && int'(stamp_tick) <= tick_arrival);
+      #(50.0 - 13.02);
     end
-    check({name, ": holdover"}, stamp_holdover == (int'(stamp_tick) >= HOLDOVER_TICK));
-    $display("%-34s second %0d tick %0d valid %0b holdover %0b (model tick %0d to %0d)", name, stamp_second,
-             stamp_tick, stamp_time_valid, stamp_holdover, tick_request, tick_arrival);
-    stamp_latency = int'(stamp_tick) - tick_request;
+    core_clock_on = 1'b1;
+    @(posedge clk);
+    @(negedge clk);
+    snapshot_request = 1'b0;
+    @(posedge clk);
+    check({name, ": toggle on a ts_clk edge"}, now_ps() == ts_edge_ps(ts_edge_from(now_ps())));
+    check_stamp(name, second, time_valid, now_ps(), tick_request);
   endtask
 
   // Request a stamp that lands on exactly the given tick, using the latency
@@ -286,6 +364,9 @@ module tb_timestamp;
     check("no stamp after short core reset", stray_stamps == 0);
     expect_stamp = 1'b1;
     snapshot("after short core reset", 32'd3000, 1'b1);
+
+    // Request toggle on a ts_clk edge, inside the late window
+    snapshot_on_ts_edge("toggle on a ts_clk edge", 32'd3000, 1'b1);
 
     // Core reset asserted and released while core_clk is stopped for 1 us
     if ($test$plusargs("core_reset_clock_stopped")) begin

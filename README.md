@@ -156,11 +156,16 @@ Open or weak, though no sign-off check fails on them:
   - 108 (u_measure.read_lane bit 1 stuck at 0 while idle): the idle value
     reaches only the item value in cycles whose valid flag is clear, and the
     next group resets the lane before it reads.
-- The time-stamp check accepts the stamp of the second or the third ts_clk
-  edge after the request toggles, the spread that the crossing allows
-  (doc/interface.rst). A design that always stamped one edge late would
-  pass. All 24 stamps of the bench came from the second edge. The time
-  stamp unit bench still accepts any tick between request and arrival.
+- The time-stamp check takes the stamp of the second ts_clk edge after the
+  request toggles, and the third only when the toggle lies within 9.5 ns of
+  the first edge (doc/interface.rst). In release 1.0 it still took the third
+  edge anywhere; the narrower check came after the release and passed the
+  bench, coverage, mutants and gate-level simulation on both netlists
+  (`signoff run --only lock,design,bench,coverage,mutants,gatesim`). All 24
+  stamps of the RTL runs and all 96 of each netlist's runs came from the
+  second edge, so only the time stamp unit bench, whose case "toggle on a
+  ts_clk edge" puts the toggle on an edge, takes the third. The 9.5 ns rest
+  on the request path's 8 ns constraint, not on its routed delay.
 - Hold margin at the fast corner is 0.060 ns, near the ECO's 0.05 ns target.
 
 The RTL was frozen at 9c14b62, once coverage passed. Later RTL changes need a
