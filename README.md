@@ -201,7 +201,7 @@ result and is not committed.
 | `make ci` | the test command: model check, time stamp unit bench, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early`, the floorplan check on a bad layout, and the project's own checks on their bad cases, except the views check, whose bad case needs the final views |
 | `make place` | synthesis, floorplan, global placement and placement repair |
 | `make flow` | the flow to GDS: after detailed routing, extraction as sign-off takes it and two ECO rounds (`make eco`) |
-| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run, the project's own checks and the views check's bad case (about 2 h on 8 threads, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run, the project's own checks and the views check's bad case (1 h 45 min to 2 h on 8 threads, outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make views` | the hand-off views of the final database in build/views (doc/integration.rst); `make views-update` copies the LEF and Liberty files into views/ |
 | `make check-views` | pins of the LEF, the Liberty models and the netlist against each other, and each model's clock-to-output against its corner timed alone; `make check-views-bad` must see it fail on a dropped pin and a model written with two corners loaded |
 | `make known-misses` | the tests that fail on the frozen RTL, listed above; it fails |
