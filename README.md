@@ -102,7 +102,9 @@ parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals
 (die area among them) and record. The project's own clock tree and
 hold-share reports at every corner in both modes, the scan flush through all
 36 chains, the four-state reset check on both netlists, the outline report
-and the views check pass, and CI (`make ci`) passes.
+and the views check pass. CI (`.ci/run`, which calls `make ci`, in a clean
+clone with an empty HOME) passed 7 of 7 steps at ffed185 and again at
+1c74fd2, whose later bench changes it covers.
 
 Not applicable in that run: frozen (no frozen database is named), levels
 (one level: no hardened block inside, so flat timing across a hierarchy does
