@@ -71,14 +71,17 @@ finish: eco
 
 flow: finish
 
-# Everything from a clean checkout to GDS and the hand-off views, then sign-off and the project's own checks; hours,
-# so outside CI. The views come first, since sign-off compares the committed ones with them.
+# Everything from a clean checkout to GDS and the hand-off views, then sign-off and the project's own checks of release
+# 1.0 and of the release 1.1 ECO on its database; hours, so outside CI. The views come from the ECO's database and come
+# first, since the ECO's sign-off compares the committed ones with them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-signoff: finish views
+signoff: finish reset-rewire views
 	@status=0; \
 	signoff run signoff/sextans_ssb.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	if [ -f mk/own_checks.mk ]; then $(MAKE) own-checks || status=1; else echo "mk/own_checks.mk is missing"; status=1; fi; \
+	$(MAKE) own-checks-1-0 || status=1; \
+	signoff run signoff/sextans_ssb_eco.toml --out build/signoff/eco $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) check-views-bad || status=1; \
 	exit $$status
 
@@ -99,9 +102,14 @@ early: place_global
 ci:
 	bash scripts/run_ci.sh
 
-# Tests that fail on the frozen RTL, each listed in the README as a known fault
-known-misses:
-	BUILD_DIR=$(abspath build) sh tests/timestamp/run.sh +core_reset_clock_stopped
+# Tests that fail on the frozen release 1.0 RTL, each listed in the README as a known fault, then the same test on
+# the release 1.1 copy, which must pass it; the exit status is the 1.0 result
+known-misses: eco-source
+	@BUILD_DIR=$(abspath build) sh tests/timestamp/run.sh +core_reset_clock_stopped; status=$$?; \
+	echo "release 1.0 RTL: exit $$status"; \
+	$(MAKE) --no-print-directory eco-unit UNIT_ARGS=+core_reset_clock_stopped || { echo "release 1.1 copy: FAIL"; exit 2; }; \
+	echo "release 1.1 copy: PASS"; \
+	exit $$status
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
@@ -132,4 +140,5 @@ layout-picture:
 -include mk/own_checks.mk
 
 # Hand-off views
+include mk/eco.mk
 include mk/views.mk

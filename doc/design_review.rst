@@ -163,3 +163,30 @@ Second review
        after word 256. An interrupted load leaves it clear, and a new load
        is always possible.
      - test=pkt_reset, test=framing
+
+Found after release 1.0
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A core reset asserted and released while core_clk is stopped for
+       1 us or more and ts_clk runs left the time stamp handshake in link
+       reset, because the core side's synchronizer of the time side's link
+       flag never saw the flag fall. Every later detect pass waited for its
+       time stamp and ended neither with results nor with a pass end.
+     - high
+     - Release 1.1 resets that synchronizer (u_timestamp.u_time_reset_sync)
+       with the core domain's synchronized reset, by an ECO on the release
+       1.0 layout that moves its two reset pins from a tie cell to the core
+       reset tree. ts_clk must run for 300 ns after core_rst_n falls.
+     - test=core_reset (phase with core_clk stopped, fails on the release
+       1.0 RTL as the ECO sign-off's fault), the time stamp unit bench's
+       case +core_reset_clock_stopped (``make known-misses``)

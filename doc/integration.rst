@@ -90,25 +90,31 @@ own synchronizers.
 Resets
 ------
 
-Each domain has its own active-low reset. You can assert a reset at any
-time, without a clock, and release it at any time, with one exception given
-below. The block releases it on the second edge of the domain's clock. The interface document gives what a
-reset of each domain alone does to the rest of the block. After a core or pkt
-reset alone, a packet in progress is abandoned in both directions. A receiver
-of packets must therefore drop a partly received packet when the next word
-with pkt_out_first = 1 arrives, and a sender must start again with a header.
+Each domain has its own active-low reset. You can assert and release a
+reset at any time, also while the domain's clock is stopped, with one
+condition: ts_clk must run for at least 300 ns (three cycles) after
+core_rst_n falls. The block releases a reset on the second edge of the
+domain's clock. The interface document gives what a reset of each domain
+alone does to the rest of the block. After a core or pkt reset alone, a
+packet in progress is abandoned in both directions. A receiver of packets
+must therefore drop a partly received packet when the next word with
+pkt_out_first = 1 arrives, and a sender must start again with a header.
 
-Release core_rst_n only while core_clk runs. In this release, a core reset
-that is asserted and released while core_clk is stopped and ts_clk runs
-leaves the time stamp handshake held in reset once core_clk starts again,
-when the stop outlasts the few ts_clk cycles that the time side takes to
-leave its own link reset (seen with stops of 1 us and more, not with 400 ns
-and less). Every detect pass then waits for its time stamp and sends no
-result and no pass end, until the next core reset that is released with
-core_clk running. The cause is that the core side learns of the time side's
-reset only by sampling it with core_clk. The unit bench shows it with
-``sh tests/timestamp/run.sh +core_reset_clock_stopped`` (``make
-known-misses``), which fails.
+Since release 1.1 you can release core_rst_n while core_clk is stopped. The
+condition on ts_clk makes the time stamp's ts_clk side pass through its link
+reset before the first detect pass after the core reset, which needs a
+complete reference load first. If ts_clk is stopped over the whole core reset
+and stays stopped until a detect pass starts, that pass can take the stamp
+of the last pass before the reset.
+
+Release 1.0 required core_rst_n to be released only while core_clk runs. A
+core reset that was asserted and released while core_clk was stopped and
+ts_clk ran, for more than a few ts_clk cycles, left the time stamp handshake
+held in reset, and every detect pass then waited for its time stamp and sent
+no result and no pass end until the next core reset released with core_clk
+running. ``make known-misses`` shows the unit bench's case
+``+core_reset_clock_stopped`` failing on the release 1.0 RTL and passing on
+the release 1.1 copy.
 
 Using the results
 -----------------

@@ -326,6 +326,23 @@ the port's ready is 1. A sample offered in the first rx_clk cycle after the
 reset synchronizer releases is accepted when the core domain is also out of
 reset.
 
+A reset can be asserted and released while its domain's clock is stopped.
+The domain then leaves reset on the second rising edge after its clock starts
+again. For core_rst_n, ts_clk must run for at least three cycles (300 ns)
+after the input falls, so that the ts_clk side of the time stamp passes
+through its own link reset before the first detect pass after the core reset
+can start. That pass needs a complete reference load first, which takes at
+least 257 pkt_clk cycles (4.46 us) after the core domain leaves reset.
+
+Release 1.0 handled a core reset with core_clk stopped differently. Its core
+side learned of the time side's link reset only by sampling it with core_clk,
+so a core reset asserted and released while core_clk was stopped and ts_clk
+ran, for more than a few ts_clk cycles, left the time stamp handshake in
+reset, and every later detect pass waited for its time stamp indefinitely.
+Release 1.1 clears the core side's synchronizer of the time side's link flag
+with the core reset, so the core side waits for the time side's link to come
+up again after every core reset.
+
 Time stamps
 -----------
 

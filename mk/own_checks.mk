@@ -3,6 +3,7 @@
 OWN_CHECKS ?= build/own_checks
 CHECK_STAGE ?= final
 SCAN_STAGE ?= final
+OUTLINE_STAGE ?= floorplan
 CHECK_CORNERS ?= slow typ fast
 CHECK_MODES ?= func shift
 SPEF_DIR ?= build/signoff/full/parasitics
@@ -26,7 +27,7 @@ own-checks own-checks-bad:
 
 # Die and core outline of the floorplan
 outline-report:
-	SSB_DATABASE=$(BUILD)/floorplan.odb $(CHECK_OPENROAD) scripts/outline_report.tcl
+	SSB_DATABASE=$(BUILD)/$(OUTLINE_STAGE).odb $(CHECK_OPENROAD) scripts/outline_report.tcl
 
 # Scan shift through every chain of the scan-inserted netlist
 scan-flush:

@@ -1,12 +1,13 @@
 # Hand-off views of the partition
 
 VIEWS ?= build/views
+VIEW_BUILD ?= $(ECO_BUILD)
 OWN_CHECKS ?= build/own_checks
 VIEW_STAGE = python3 flow/stage.py --build $(VIEWS)
 VIEW_MODES = func shift
 VIEW_CORNERS = slow typ fast
 VIEW_PAIRS = $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)-,$(VIEW_CORNERS)))
-VIEW_DATABASE = $(BUILD)/final.odb flow/settings.tcl flow/common.tcl
+VIEW_DATABASE = $(VIEW_BUILD)/final.odb flow/settings.tcl flow/common.tcl
 VIEW_LIBRARY = $(VIEW_DATABASE) flow/views_lib.tcl
 export SSB_VIEWS_DIR := $(VIEWS)
 
@@ -14,9 +15,9 @@ export SSB_VIEWS_DIR := $(VIEWS)
 corner_name.slow = slow_1p08V_125C
 corner_name.typ = typ_1p20V_25C
 corner_name.fast = fast_1p32V_m40C
-corner_spef.slow = $(BUILD)/final_slow.spef
-corner_spef.typ = $(BUILD)/final.spef
-corner_spef.fast = $(BUILD)/final_fast.spef
+corner_spef.slow = $(VIEW_BUILD)/final_slow.spef
+corner_spef.typ = $(VIEW_BUILD)/final.spef
+corner_spef.fast = $(VIEW_BUILD)/final_fast.spef
 field = $(word $(1),$(subst -, ,$(2)))
 
 VIEW_LIBERTY = $(foreach pair,$(VIEW_PAIRS),sextans_ssb_$(call field,1,$(pair))_$(corner_name.$(call field,2,$(pair))).lib)
@@ -26,7 +27,7 @@ VIEW_SESSIONS = $(addprefix view-lib-,$(VIEW_PAIRS)) view-abstract view-scan vie
 .PHONY: views views-update check-views check-views-bad views-bad-case view-abstract view-scan view-copies
 
 # Every view of the final database, two sessions at a time
-views: finish
+views: reset-rewire
 	@mkdir -p $(VIEWS)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j2 $(VIEW_SESSIONS) || exit 1; \
@@ -47,7 +48,7 @@ view-abstract:
 
 # Scan chain definition and test setup
 view-scan:
-	$(VIEW_STAGE) scan --inputs $(VIEW_LIBRARY) $(BUILD)/scan_chains.txt constraints/shift.sdc flow/views_scan.tcl \
+	$(VIEW_STAGE) scan --inputs $(VIEW_LIBRARY) $(VIEW_BUILD)/scan_chains.txt constraints/shift.sdc flow/views_scan.tcl \
 	  --outputs $(VIEWS)/sextans_ssb_scan.json -- $(OPENROAD) flow/views_scan.tcl
 
 # Stand-alone constraints of each mode
@@ -56,7 +57,7 @@ view-sdc-%:
 	  constraints/$*.sdc flow/views_sdc.tcl --env SSB_MODE --outputs $(VIEWS)/sextans_ssb_$*.sdc -- $(OPENROAD) flow/views_sdc.tcl
 
 # Layout, scan-inserted netlist and parasitics, copied as the finish stage wrote them
-VIEW_COPIES = $(BUILD)/final.gds:sextans_ssb.gds $(BUILD)/final.v:sextans_ssb.v \
+VIEW_COPIES = $(VIEW_BUILD)/final.gds:sextans_ssb.gds $(VIEW_BUILD)/final.v:sextans_ssb.v \
   $(foreach corner,$(VIEW_CORNERS),$(corner_spef.$(corner)):sextans_ssb_$(corner_name.$(corner)).spef)
 view-copies:
 	$(VIEW_STAGE) copies --inputs $(foreach copy,$(VIEW_COPIES),$(firstword $(subst :, ,$(copy)))) \
@@ -65,7 +66,7 @@ view-copies:
 
 # Hold and clock tree reports of each mode and corner, by the project's own report scripts
 view-report-%:
-	SSB_MODE=$(call field,2,$*) SSB_CORNER=$(call field,3,$*) SSB_DATABASE=$(BUILD)/final.odb SSB_SPEF=$(corner_spef.$(call field,3,$*)) \
+	SSB_MODE=$(call field,2,$*) SSB_CORNER=$(call field,3,$*) SSB_DATABASE=$(VIEW_BUILD)/final.odb SSB_SPEF=$(corner_spef.$(call field,3,$*)) \
 	  SSB_REPORT=$(VIEWS)/reports/$(subst -,_,$*).rpt $(VIEW_STAGE) report_$(subst -,_,$*) \
 	  --inputs $(VIEW_DATABASE) $(corner_spef.$(call field,3,$*)) constraints/$(call field,2,$*).sdc scripts/check_session.tcl \
 	    scripts/$(call field,1,$*)_report.tcl --env SSB_MODE SSB_CORNER SSB_DATABASE SSB_SPEF SSB_REPORT \
@@ -78,7 +79,7 @@ views-update:
 
 # Pins of every view against the netlist, and each timing model against its corner
 check-views:
-	python3 scripts/check_views.py --views $(VIEWS) --database $(BUILD)/final.odb --work $(OWN_CHECKS)/check_views
+	python3 scripts/check_views.py --views $(VIEWS) --database $(VIEW_BUILD)/final.odb --work $(OWN_CHECKS)/check_views
 
 # A view set with a dropped pin and a fast model written with the slow corner loaded too
 views-bad-case:
@@ -90,7 +91,7 @@ views-bad-case:
 
 check-views-bad: views-bad-case
 	@mkdir -p $(OWN_CHECKS)
-	@python3 scripts/check_views.py --views $(VIEWS)_bad --database $(BUILD)/final.odb --work $(OWN_CHECKS)/check_views_bad \
+	@python3 scripts/check_views.py --views $(VIEWS)_bad --database $(VIEW_BUILD)/final.odb --work $(OWN_CHECKS)/check_views_bad \
 	  > $(OWN_CHECKS)/check_views_bad.log 2>&1; \
 	status=$$?; cat $(OWN_CHECKS)/check_views_bad.log; \
 	if [ $$status -eq 0 ]; then echo "check_views passed a dropped pin and a fast model with slow timing"; exit 1; fi; \

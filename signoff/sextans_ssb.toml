@@ -72,12 +72,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement"
-
-# Hand-off views, as make views writes them from the final database
-[[rebuilt]]
-committed = "views/sextans_ssb.lef"
-built = "$build/../views/sextans_ssb.lef"
-
-[[rebuilt]]
-committed = "views/sextans_ssb_*.lib"
-built = "$build/../views/sextans_ssb_*.lib"
