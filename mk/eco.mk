@@ -36,3 +36,21 @@ own-checks-1-0:
 own-checks-eco:
 	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) OWN_CHECKS=build/own_checks_eco \
 	  SPEF_DIR=build/signoff/eco/parasitics OUTLINE_STAGE=final
+
+# Recovery and removal on the moved reset pins, each mode and corner in a session of its own, with sign-off's SPEF
+RESET_PINS_BUILD ?= $(ECO_BUILD)
+RESET_PINS_SPEF ?= build/signoff/eco/parasitics
+.PHONY: reset-pins-report
+reset-pins-report:
+	@status=0; \
+	for corner in slow typ fast; do \
+	  for mode in func shift; do \
+	    case $$corner in slow) spef=slow_1p08V_125C;; typ) spef=typ_1p20V_25C;; fast) spef=fast_1p32V_m40C;; esac; \
+	    SSB_CORNER=$$corner SSB_MODE=$$mode SSB_DATABASE=$(RESET_PINS_BUILD)/final.odb \
+	      SSB_SPEF=$(RESET_PINS_SPEF)/$$spef.spef SSB_INSTANCES='u_timestamp.u_time_reset_sync.*' \
+	      SSB_REPORT=$(RESET_PINS_BUILD)/reset_pins/$${mode}_$$corner.rpt \
+	      $(CHECK_OPENROAD) scripts/reset_pins_report.tcl > /dev/null || status=1; \
+	    cat $(RESET_PINS_BUILD)/reset_pins/$${mode}_$$corner.rpt; \
+	  done; \
+	done; \
+	exit $$status

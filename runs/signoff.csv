@@ -16,3 +16,20 @@ sextans_ssb,setup_slack_ns,0.16837
 sextans_ssb,synth_cells,50955
 sextans_ssb,timed_endpoints,34392
 sextans_ssb,wire_length_um,2.89104e+06
+sextans_ssb_eco,bench_detect_cycles,222150
+sextans_ssb_eco,bench_lanes,3
+sextans_ssb_eco,bench_sample_drops,0
+sextans_ssb_eco,cell_area_um2,980723
+sextans_ssb_eco,core_area_um2,2.73582e+06
+sextans_ssb_eco,detect_overhead_cycles,5483.33
+sextans_ssb_eco,die_area_um2,2.80797e+06
+sextans_ssb_eco,excepted_endpoints,400
+sextans_ssb_eco,exceptions,25
+sextans_ssb_eco,hold_slack_ns,0.060121
+sextans_ssb_eco,max_delays_ns,8
+sextans_ssb_eco,period_ns,8.68
+sextans_ssb_eco,power_mw,39.3275
+sextans_ssb_eco,setup_slack_ns,0.16837
+sextans_ssb_eco,synth_cells,50955
+sextans_ssb_eco,timed_endpoints,34394
+sextans_ssb_eco,wire_length_um,2.89103e+06

@@ -84,7 +84,8 @@ reason = "release 1.1 moves two reset pins from a tie cell to the core reset tre
 patch = "eco/core_reset_reverted.patch"
 fails = "bench"
 
-# The rewire's own targets
+# The rewire's own targets. A driver of the core reset tree with room for two more loads lies 24 um from the
+# synchronizer, so no cell is added, removed, moved or resized.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -100,6 +101,11 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Only the joined reset net and the two nets of the tie cells that the pins leave are routed again
+[[goal]]
+figure = "nets_rerouted"
+max = 3
 
 # Hand-off views, as make views writes them from the ECO's database
 [[rebuilt]]
