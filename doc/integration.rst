@@ -9,15 +9,18 @@ them. Ports, packets and registers are in the interface document.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final database into
-build/views. The LEF abstract and the six Liberty models are also committed
-in views/ (``make views-update`` copies them there), and sign-off checks that
-the committed files equal the ones just built.
+``make views`` writes the hand-off views of the release 1.1 database (the
+release 1.0 layout after the reset rewire) into build/views. The LEF abstract
+and the six Liberty models are also committed in views/ (``make
+views-update`` copies them there), and sign-off checks that the committed
+files equal the ones just built. The rewire left them identical to those of
+release 1.0. The GDS, netlist and SPEF differ from release 1.0 in three
+nets.
 
 ================================= ============================================= ===========================
 File in build/views               Contents                                      Make target
 ================================= ============================================= ===========================
-sextans_ssb.gds                   layout, as the finish stage streamed it       view-copies
+sextans_ssb.gds                   layout, as the rewire stage streamed it       view-copies
 sextans_ssb.lef                   abstract with antenna areas                   view-abstract
 sextans_ssb_func_CORNER.lib       timing model of the functional mode           view-lib-func-CORNER
 sextans_ssb_shift_CORNER.lib      timing model of shift mode                    view-lib-shift-CORNER

@@ -189,6 +189,13 @@ the core domain reads the holding register. The edge detector's
 previous-level flop resets to 1, so a reset released while gps_pps is high
 makes no edge.
 
+A core reset also resets the time domain's half of the handshake, through a
+reset synchronizer in ts_clk. The core side then holds its own half in reset
+until it sees the time side's out-of-reset flag rise again, so that both
+toggles start from 0 together. Since release 1.1 the core reset clears the
+core side's synchronizer of that flag, so the wait also ends correctly when
+core_clk was stopped through the whole core reset.
+
 Detect pass
 -----------
 
