@@ -127,6 +127,26 @@ other files of this folder.
      - 0
      - 0
      - 980,723
+   * - release 1.1 ECO, reset rewire on the release 1.0 database, metal only
+       (runs/eco_core_reset.rst)
+     - 3eb1b58
+     - rewire, GDS, views, ECO sign-off: SIGNOFF PASS
+     - +0.168
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 980,723
+   * - release 1.1, make signoff --release from a clean checkout
+       (runs/release_1_1.rst)
+     - 3eb1b58
+     - GDS, ECO, views, both sign-offs: SIGNOFF PASS
+     - +0.168
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 980,723
 
 Closure by class
 ----------------

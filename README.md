@@ -15,17 +15,111 @@ The picture is the routed design: eight beam SRAMs in two rows, the reference
 SRAM in the middle, samples and time on the west edge, packets on the east
 edge, clocks, resets and test in the south gap. The flow's finish stage draws
 it; this one is from the clean-checkout run of commit 89f7e19, whose layout
-the release run repeated byte for byte.
+the release 1.0 run repeated byte for byte. Release 1.1 differs from it in
+three short nets, which do not show at this size.
 
-**Status: Release 1.0, SIGNOFF PASS under the release bars.** Release 1.0
-is commit ffed185 (tag v1.0). From a clean checkout of that commit,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt the design from RTL to GDS,
-wrote the hand-off views and ended, after 1 h 45 min on 8 threads, with
-`SIGNOFF PASS sextans_ssb: 31 passed; not applicable: frozen, levels,
-faults`. The project's own checks and the views check passed, and the views
-check failed its bad case as it must. Nothing is on the pending list.
-runs/release_1_0.rst records the run. One fault of the frozen RTL is known
-and listed below.
+**Status: Release 1.1, SIGNOFF PASS under the release bars.** Release 1.1
+is release 1.0 with one fault fixed by an ECO on the release 1.0 layout: a
+core reset released while core_clk is stopped no longer leaves the time stamp
+handshake in reset. Its figures are below, and release 1.0 keeps its own
+section.
+
+## Release 1.1
+
+Release 1.1 is commit 3eb1b58, tagged v1.1. From a clean checkout of that
+commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt the release 1.0
+database from RTL to GDS, ran the ECO on it, wrote the hand-off views of the
+ECO database, and ended after 1 h 53 min on 8 threads with both
+configurations signed off (runs/release_1_1.rst):
+
+```
+SIGNOFF PASS sextans_ssb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS sextans_ssb_eco: 33 passed; not applicable: levels
+make exit 0 after 6773 s
+```
+
+The project's own checks passed on both databases, and the views check
+failed its bad case as it must. Nothing is on the pending list. In the ECO
+configuration frozen, faults (the reverted fix fails the bench's core_reset
+run), equiv (the ECO netlist against the patched RTL's synthesis), rebuilt
+and record applied and passed. CI (`.ci/run`, in a clean clone with an empty
+HOME) passed 9 of 9 steps at 3eb1b58 in 14 min 38 s.
+
+The fault and the fix are in doc/design_review.rst (row F1) and
+runs/eco_core_reset.rst. The ECO changes no file that builds release 1.0:
+
+- eco/core_reset_rtl.patch resets the synchronizer of the time side's link
+  flag (u_timestamp.u_time_reset_sync) with the core domain's synchronized
+  reset. eco/core_reset_bench.patch adds a phase with core_clk stopped to
+  the testbench's core_reset run. `make eco-source` applies both to a copy
+  of the RTL and benches in build/sextans_ssb_eco/source, which `make
+  eco-synth` synthesizes as the equivalence reference.
+- `make reset-rewire` runs flow/reset_rewire.tcl on the release 1.0
+  database. It finds the two flops and the core reset tree by query, moves
+  both reset pins from their tie cells to the nearest buffer of the tree with
+  room within the fanout limit of 8 (24 um away, 6 loads before and 8
+  after), and routes only the three nets that change. No cell was added,
+  moved or resized, so the change is metal only.
+- signoff/sextans_ssb_eco.toml includes the same locked limits, judges the
+  patched copy and the ECO database, holds ports, pins, pin order, outline,
+  placement, clock tree and base layers to the release 1.0 database, plants
+  the reverted fix as a fault that the bench must catch, and sets the frozen
+  figures as goals.
+
+Frozen figures: cells added 0, removed 0, moved 0, resized 0, nets rerouted
+3. The new reset pins have recovery slack of 3.823 / 5.726 / 6.805 ns and
+removal slack of 3.986 / 2.305 / 1.354 ns at slow / typ / fast in func mode
+(`make reset-pins-report`, on the development build of the same database). In shift mode test_mode holds the core reset high, so no recovery or
+removal path reaches them.
+
+Figures of release 1.1, from its release run: sign-off's figures for the
+ECO database (signoff/sextans_ssb_eco.toml), and the project's own reports on
+that database with sign-off's SPEF of each corner.
+
+| Target | Limit | Result | Source |
+| --- | --- | --- | --- |
+| Setup in func, slow / typ / fast, 5% OCV, 3% uncertainty | >= 0 | +0.168 / +3.438 / +5.153 ns | sign-off slack |
+| Setup in shift, slow / typ / fast | >= 0 | +6.139 / +6.928 / +7.377 ns | sign-off slack |
+| Hold in func, slow / typ / fast | >= 0 | +0.196 / +0.125 / +0.060 ns | sign-off slack |
+| Hold in shift, slow / typ / fast | >= 0 | +0.196 / +0.125 / +0.060 ns | sign-off slack |
+| Recovery and removal, func, slow / typ / fast | >= 0 | +1.659 / +4.427 / +5.980 and +0.836 / +0.488 / +0.302 ns | sign-off slack |
+| Slew, capacitance, fanout (8, clocks too) | Liberty and SDC | no pin over, every mode and corner | sign-off electrical |
+| Hold buffers and delay cells | < 8% of cell area | 1.10% (655 hold buffers, 6 other delay cells) | scripts/hold_report.tcl |
+| Skew per domain, SRAM pins included | <= 0.6 ns | 0.463 ns (core_clk, slow); pkt 0.056, rx 0.223, ts 0.050 | scripts/clock_report.tcl |
+| Insertion delay | <= 2.7 ns | 2.469 ns (core_clk, slow, shift) | scripts/clock_report.tcl |
+| Domains matched for shift mode | <= 0.2 ns | 0.187 ns (slow), 0.124 (typ), 0.087 (fast) | scripts/clock_report.tcl |
+| Aspect ratio | <= 1.6 | die 1.228 | scripts/outline_report.tcl |
+| Die area (goal) | <= 2,810,000 um2 | 1857.12 x 1512.00 um, 2,807,965 um2 | sign-off goals |
+| Cells added, removed, moved, resized (goals) | 0 | 0, 0, 0, 0 | sign-off frozen |
+| Nets rerouted (goal) | <= 3 | 3 | sign-off frozen |
+| Static IR drop, VDD / VSS | <= 3% | 0.122% / 0.103% at 39.33 mW, fed over all TopMetal2 pins | sign-off ir |
+| DRC, LVS | 0 | 0 violations in 590 rules (release bars; all 862 rules clean on the same database in the development run); LVS PASS | sign-off drc, lvs |
+| Detect pass, `detect_cycles - 650000 / lanes` | <= 7,500 | 222,150 - 216,667 = 5,483 | sign-off bench, workload run |
+| Lanes, sample drops | 3 to 6, 0 | 3, 0 | sign-off bench |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 98.4% lines, 98.0% branches; 29 of 30, 17 of 20 | sign-off coverage, mutants |
+| Instances | about 33,000 (estimate) | 39,645 logic cells at synthesis, buffers and ties aside; 55,436 placed | sign-off size, final report |
+
+Integration changes: you can now release core_rst_n while core_clk is
+stopped. ts_clk must run for at least 300 ns after core_rst_n falls
+(doc/integration.rst, "Resets"). The committed LEF and six Liberty models
+are unchanged from release 1.0, and sign-off's rebuilt check found the views
+of the ECO database equal to them. GDS, netlist and SPEF differ in the three
+rerouted nets and are written by `make views` into build/views, as for
+release 1.0.
+
+Open or weak in release 1.1:
+- A core reset during which ts_clk is stopped, followed by a detect pass
+  before ts_clk runs again, can take the stamp of the last request before the
+  reset, which the integration notes now rule out by a condition on ts_clk.
+  Probes of the time stamp unit bench outside the repository showed it, and
+  also a stale stamp for a request four core_clk cycles after a 2 ns core
+  reset with ts_clk running. At the ports that request cannot come so early,
+  since a pass needs a complete reference load after a core reset
+  (runs/eco_core_reset.rst).
+- The testbench phase covers one stop length (1.5 us) and one restart phase,
+  and does not check the stamp's time valid flag.
+- Everything listed as open or weak for release 1.0 below, except the fixed
+  fault.
 
 ## Release 1.0
 
@@ -54,7 +148,7 @@ CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C in the file
 names, and slow, typ or fast in the report names and make targets. MODE is
 func or shift.
 
-## Targets and results
+### Targets and results of release 1.0
 
 Figures are from the release run (commit ffed185, RTL frozen at 9c14b62):
 sign-off's figures and reports, and the project's own reports on the same
@@ -89,7 +183,7 @@ The IR drop is fed over every TopMetal2 strap of the block, so it shows the
 partition's own grid only. The chip's bumps and its share of the drop are not
 modelled.
 
-## What is closed and what is open
+### What was closed and what was open in release 1.0
 
 Closed, in the release run: every check of the sign-off that applies to
 the block: lock, rebuilt (the committed LEF and six Liberty views equal the
@@ -111,19 +205,15 @@ Not applicable in that run: frozen (no frozen database is named), levels
 not apply), faults (no project fault is listed).
 
 A known fault of the frozen RTL, with a test that fails on it
-(`make known-misses`):
+(`make known-misses`), fixed in release 1.1:
 - A core reset that is asserted and released while core_clk is stopped and
   ts_clk runs, for 1 us or more, leaves the time stamp handshake held in
   reset, and detect passes then hang until the next core reset released
   with core_clk running. The unit bench's case `+core_reset_clock_stopped`
-  fails on it (4 of 99 checks: no stamp arrives). The integration notes
-  require core_rst_n to be released only while core_clk runs. The cause is
-  that the core side sees the time side's link reset only by sampling it
-  with core_clk. A change that resets the core side's synchronizer of the
-  time side's link flag (u_timestamp.u_time_reset_sync) with the core
-  domain's synchronized reset made the unit case pass (99 of 99 checks) in a
-  trial outside the repository. It is not in this release, because it
-  changes the netlist and needs a new layout.
+  fails on it (119 passed, 4 failed: no stamp arrives), and the testbench's
+  core_reset run with the release 1.1 phase fails on it too. The release 1.0
+  integration notes required core_rst_n to be released only while core_clk
+  runs.
 
 Open or weak, though no sign-off check fails on them:
 - DRC ran without the density rules (sign-off notes that density was not
@@ -182,11 +272,12 @@ reason from a report, a review or a failing test.
 | model/ | Python reference model and the generator of tests/cases |
 | tb/ | self-checking top-level testbench |
 | tests/ | generated cases, the time stamp unit bench, bad inputs of the project's checks |
-| views/ | LEF abstract and Liberty timing models of release 1.0, as `make views` writes them |
+| views/ | LEF abstract and Liberty timing models, as `make views` writes them (the same for releases 1.0 and 1.1) |
+| eco/ | the release 1.1 ECO's RTL and bench patches, and the fault that reverts the fix |
 | constraints/ | SDC by mode (func.sdc, shift.sdc) and the flow's SDC |
-| flow/ | Tcl flow: settings, synthesis, floorplan, power grid, scan, placement, clock tree, routing, post-route ECO, finish |
+| flow/ | Tcl flow: settings, synthesis, floorplan, power grid, scan, placement, clock tree, routing, post-route ECO, finish, and the release 1.1 reset rewire |
 | scripts/ | floorplan and scan check, scan flush, four-state check, clock and hold reports, CI steps |
-| signoff/ | sign-off configuration and the specification's limits; a pending list when a check is known to fail |
+| signoff/ | sign-off configurations of release 1.0 (sextans_ssb.toml) and of the release 1.1 ECO (sextans_ssb_eco.toml), and the specification's limits; a pending list when a check is known to fail |
 | runs/ | table of runs and the records of runs that decided something |
 
 ## Tools
@@ -200,11 +291,13 @@ result and is not committed.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model check, time stamp unit bench, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early`, the floorplan check on a bad layout, and the project's own checks on their bad cases, except the views check, whose bad case needs the final views |
+| `make ci` | the test command: model check, time stamp unit bench on the RTL and on the release 1.1 copy, `signoff run --only lock,design,bench,mutants,coverage` for both configurations, the flow through global placement with its checks, `signoff run --early`, the floorplan check on a bad layout, and the project's own checks on their bad cases, except the views check, whose bad case needs the final views |
 | `make place` | synthesis, floorplan, global placement and placement repair |
-| `make flow` | the flow to GDS: after detailed routing, extraction as sign-off takes it and two ECO rounds (`make eco`) |
-| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run, the project's own checks and the views check's bad case (1 h 45 min to 2 h on 8 threads, outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make views` | the hand-off views of the final database in build/views (doc/integration.rst); `make views-update` copies the LEF and Liberty files into views/ |
+| `make flow` | the release 1.0 flow to GDS: after detailed routing, extraction as sign-off takes it and two ECO rounds (`make eco`) |
+| `make reset-rewire` | the release 1.1 ECO on the release 1.0 database, after `make eco-source` (patched copy) and `make eco-synth` (its synthesis) |
+| `make signoff` | the release 1.0 flow to GDS, the release 1.1 ECO, the hand-off views, the whole sign-off of both configurations, the project's own checks on both databases and the views check's bad case (about 2 to 3 h on 8 threads, depending on the machine: 1 h 53 min for release 1.1 here, and 2 h 51 min for release 1.0 alone on a slower machine; outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make views` | the hand-off views of the release 1.1 database in build/views (doc/integration.rst); `make views-update` copies the LEF and Liberty files into views/ |
 | `make check-views` | pins of the LEF, the Liberty models and the netlist against each other, and each model's clock-to-output against its corner timed alone; `make check-views-bad` must see it fail on a dropped pin and a model written with two corners loaded |
-| `make known-misses` | the tests that fail on the frozen RTL, listed above; it fails |
+| `make reset-pins-report` | recovery and removal on the moved reset pins, each mode and corner |
+| `make known-misses` | the unit test that fails on the frozen release 1.0 RTL, then the same test on the release 1.1 copy, which passes; it fails with the 1.0 result |
 | `python3 model/generate_cases.py` | regenerates tests/cases (`--check` compares) |
