@@ -67,7 +67,12 @@ both configurations with runs/signoff.csv (19 of 19 items each). A
 comparison of the NETS sections of the two final DEF files finds the same
 three nets changed (net29667, net5645 and net5646). The LEF and the six
 Liberty models of the ECO database equal the committed ones (rebuilt: 7 of
-7).
+7). The views of the release 1.0 database, written again from the
+development build with ``make views VIEW_BUILD=build/sextans_ssb
+VIEWS=build/views10``, differ from those of release 1.1 only in the netlist
+(the two RESET_B connections), the GDS and the SPEF files. The scan file,
+both SDC files, the LEF and the hold and clock reports are the same, the
+reports apart from the database path in their first line.
 
 Figures of the ECO database
 ---------------------------

@@ -99,6 +99,20 @@ that database with sign-off's SPEF of each corner.
 | Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 98.4% lines, 98.0% branches; 29 of 30, 17 of 20 | sign-off coverage, mutants |
 | Instances | about 33,000 (estimate) | 39,645 logic cells at synthesis, buffers and ties aside; 55,436 placed | sign-off size, final report |
 
+The hand-off views of release 1.1 are written by `make views` from the ECO
+database into build/views. Sizes from the release run:
+
+| View | File in build/views | Size (bytes) | Change from release 1.0 |
+| --- | --- | --- | --- |
+| Layout | sextans_ssb.gds | 60,727,852 | three nets rerouted |
+| Abstract with antenna figures | sextans_ssb.lef | 66,012 | none (committed in views/) |
+| Timing models, func and shift, slow / typ / fast | sextans_ssb_MODE_CORNER.lib | 105,977 to 136,013 | none (committed in views/) |
+| Scan-inserted netlist | sextans_ssb.v | 10,188,360 | two reset pins moved |
+| Scan chains and test setup | sextans_ssb_scan.json | 389,579 | none |
+| Parasitics, slow / typ / fast | sextans_ssb_CORNER.spef | 52,926,189 (typ 52,926,186) | three nets |
+| Constraints, func / shift | sextans_ssb_func.sdc, sextans_ssb_shift.sdc | 142,139 / 57,510 | none |
+| Hold and clock reports | reports/hold_MODE_CORNER.rpt, reports/clock_MODE_CORNER.rpt | 951 to 1,996 each | the same apart from the database path |
+
 Integration changes: you can now release core_rst_n while core_clk is
 stopped. ts_clk must run for at least 300 ns after core_rst_n falls
 (doc/integration.rst, "Resets"). The committed LEF and six Liberty models
@@ -125,8 +139,8 @@ Open or weak in release 1.1:
 
 Release 1.0 is commit ffed185, tagged v1.0, signed off by the release run in
 runs/release_1_0.rst. The targets table and the lists of what is closed and
-what is open below are from that run. `make views` writes the hand-off views
-of the final database into build/views, and doc/integration.rst describes
+what is open below are from that run. `make views` wrote the hand-off views
+of the release 1.0 database into build/views, and doc/integration.rst describes
 them for chip integration. The LEF and the six Liberty models are also
 committed in views/, and sign-off's rebuilt check compares them with the
 rebuilt ones on every whole run. GDS, netlist and SPEF are not committed.
