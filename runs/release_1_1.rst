@@ -72,7 +72,7 @@ development build with ``make views VIEW_BUILD=build/sextans_ssb
 VIEWS=build/views10``, differ from those of release 1.1 only in the netlist
 (the two RESET_B connections), the GDS and the SPEF files. The scan file,
 both SDC files, the LEF and the hold and clock reports are the same, the
-reports apart from the database path in their first line.
+reports apart from the file paths that they name.
 
 Figures of the ECO database
 ---------------------------

@@ -111,7 +111,7 @@ database into build/views. Sizes from the release run:
 | Scan chains and test setup | sextans_ssb_scan.json | 389,579 | none |
 | Parasitics, slow / typ / fast | sextans_ssb_CORNER.spef | 52,926,189 (typ 52,926,186) | three nets |
 | Constraints, func / shift | sextans_ssb_func.sdc, sextans_ssb_shift.sdc | 142,139 / 57,510 | none |
-| Hold and clock reports | reports/hold_MODE_CORNER.rpt, reports/clock_MODE_CORNER.rpt | 951 to 1,996 each | the same apart from the database path |
+| Hold and clock reports | reports/hold_MODE_CORNER.rpt, reports/clock_MODE_CORNER.rpt | 951 to 1,996 each | the same apart from the file paths that they name |
 
 Integration changes: you can now release core_rst_n while core_clk is
 stopped. ts_clk must run for at least 300 ns after core_rst_n falls
