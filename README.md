@@ -43,7 +43,8 @@ failed its bad case as it must. Nothing is on the pending list. In the ECO
 configuration frozen, faults (the reverted fix fails the bench's core_reset
 run), equiv (the ECO netlist against the patched RTL's synthesis), rebuilt
 and record applied and passed. CI (`.ci/run`, in a clean clone with an empty
-HOME) passed 9 of 9 steps at 3eb1b58 in 14 min 38 s.
+HOME) passed 9 of 9 steps at 3eb1b58 in 14 min 38 s, and again at 70bf230,
+which adds only documents.
 
 The fault and the fix are in doc/design_review.rst (row F1) and
 runs/eco_core_reset.rst. The ECO changes no file that builds release 1.0:
