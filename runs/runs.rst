@@ -19,7 +19,7 @@ other files of this folder.
      - Overflow
      - DRC
      - Cell area (um2)
-   * - first synthesis, LANES 4
+   * - first synthesis, LANES 4 (runs/first_synthesis.rst)
      - f5449d0 to 4b415aa
      - synthesis
      - \-
@@ -28,7 +28,7 @@ other files of this folder.
      - \-
      - \-
      - 772,671 before scan
-   * - placement, LANES 3, 36 chains
+   * - placement, LANES 3, 36 chains (runs/placement.rst)
      - 33c94ae
      - detailed placement
      - -0.164
@@ -38,6 +38,7 @@ other files of this folder.
      - \-
      - 942,844
    * - clock tree, trunk buffers at the muxes, clocks on Metal4 and Metal5
+       (runs/cts_insertion.rst)
      - 09b6077
      - clock tree, setup and hold repair
      - -0.006
@@ -46,7 +47,7 @@ other files of this folder.
      - \-
      - \-
      - 960,756
-   * - global route as found, plus SRAM antenna diodes
+   * - global route as found, plus SRAM antenna diodes (runs/global_route.rst)
      - e02fee7
      - global route repair, stopped on one overflowed gcell
      - -0.457
@@ -55,7 +56,7 @@ other files of this folder.
      - 1
      - \-
      - \-
-   * - global route, ripple carries
+   * - global route, ripple carries (runs/global_route.rst)
      - e02fee7 and the stage's later fixes
      - global route
      - -0.556
@@ -64,7 +65,8 @@ other files of this folder.
      - 0
      - \-
      - 974,492
-   * - global route, Han-Carlson carries
+   * - global route, Han-Carlson carries (runs/global_route.rst,
+       runs/prefix_adders.rst)
      - e644606
      - global route
      - -0.057
@@ -73,7 +75,7 @@ other files of this folder.
      - 0
      - \-
      - 972,729
-   * - whole sign-off run
+   * - whole sign-off run (runs/signoff_first.rst)
      - 3a7c121
      - GDS, sign-off
      - +0.092
@@ -83,6 +85,7 @@ other files of this folder.
      - see runs/signoff_first.rst
      - 972,821
    * - whole sign-off run, hold margin 0.2 ns at global route
+       (runs/signoff_second.rst)
      - 6ab0827
      - GDS, sign-off
      - -0.382
@@ -92,6 +95,7 @@ other files of this folder.
      - 0
      - 978,292
    * - routed database of the current flow, sign-off's timing
+       (runs/post_route_eco.rst)
      - 706d698
      - GDS, sign-off timing and electrical only
      - -0.549
