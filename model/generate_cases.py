@@ -202,7 +202,23 @@ def dft_offset():
     return scenario
 
 
-SCENARIOS = [workload, frequency, saturation, early_pass, dft_offset]
+def reset_values():
+    scenario = workload()
+    scenario.name = "reset_values"
+    scenario.description = ("the workload with every correlator and accumulator setting written at its release 1.2 "
+                            "reset value, and reads of those registers before the detect pass")
+    scenario.review = []
+    scenario.gain = 3
+    scenario.adjustment = 10
+    scenario.setup = [reference()] + scenario.configuration_packets()
+    scenario.final = (scenario.final[:-1]
+                      + [packets.read_packet(packets.ACCUMULATOR, 0x00), packets.read_packet(packets.CORRELATOR, 0x00),
+                         packets.read_packet(packets.CORRELATOR, 0x02)]
+                      + scenario.final[-1:])
+    return scenario
+
+
+SCENARIOS = [workload, frequency, saturation, early_pass, dft_offset, reset_values]
 
 
 # Sample stream
