@@ -11,6 +11,7 @@ module tb_timestamp;
   logic ts_clk = 1'b0;
   logic clk = 1'b0;
   logic core_clock_on = 1'b1;
+  logic ts_clock_on = 1'b1;
   logic ts_rst_raw_n = 1'b0;
   logic core_rst_raw_n = 1'b0;
   logic ts_rst_n;
@@ -50,7 +51,8 @@ module tb_timestamp;
   int failed = 0;
   int stamp_latency = 0;
 
-  always #50 ts_clk = ~ts_clk;
+  // A stopped ts_clk stays low, and its edges stay on their grid when it starts again
+  always #50 if (ts_clock_on || ts_clk) ts_clk = ~ts_clk;
 
   always @(negedge ts_clk) begin
     ts_edge_count++;
@@ -197,15 +199,20 @@ module tb_timestamp;
   endfunction
 
   // Request a stamp. The core side takes the request on the next core_clk edge and toggles on the one after.
-  task automatic snapshot(input string name, input logic [31:0] second, input logic time_valid);
-    int tick_request;
-    @(posedge ts_clk);
+  task automatic request_stamp(output int tick_request);
     @(negedge clk);
     tick_request = model_tick;
     snapshot_request = 1'b1;
     @(negedge clk);
     snapshot_request = 1'b0;
     @(posedge clk);
+  endtask
+
+  // Request a stamp just after a ts_clk edge and check it
+  task automatic snapshot(input string name, input logic [31:0] second, input logic time_valid);
+    int tick_request;
+    @(posedge ts_clk);
+    request_stamp(tick_request);
     check_stamp(name, second, time_valid, now_ps(), tick_request);
   endtask
 
@@ -259,6 +266,38 @@ module tb_timestamp;
     @(negedge ts_clk);
     gps_pps = 1'b1;
     ts_cycles(3);
+  endtask
+
+  // Core reset with ts_clk running, then one stamp. Both toggles then stand at 1, so a core side that opens its link
+  // before the time side's link reset takes the old acknowledgement as the answer to its next request.
+  task automatic stamp_after_core_reset(input string name, input logic [31:0] second);
+    ts_cycles(1);
+    expect_stamp = 1'b0;
+    core_rst_raw_n = 1'b0;
+    #30;
+    core_rst_raw_n = 1'b1;
+    ts_cycles(40);
+    expect_stamp = 1'b1;
+    snapshot(name, second, 1'b1);
+  endtask
+
+  // Check that a stamp arrives and holds the time of an edge between the request and its arrival
+  task automatic check_fresh_stamp(input string name, input logic [31:0] second, input int tick_request,
+                                   input int most_cycles);
+    int waited;
+    waited = 1;
+    while (!stamp_valid && waited < most_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    check({name, ": stamp arrives"}, stamp_valid);
+    check({name, ": second"}, stamp_second == second);
+    check({name, ": time valid"}, stamp_time_valid);
+    check({name, ": not older than the request"}, int'(stamp_tick) >= tick_request);
+    check({name, ": not newer than its arrival"}, int'(stamp_tick) <= model_tick);
+    check({name, ": holdover"}, !stamp_holdover);
+    $display("%-34s second %0d tick %0d valid %0b holdover %0b (%0d core_clk cycles after the request, tick %0d at the request, %0d now)",
+             name, stamp_second, stamp_tick, stamp_time_valid, stamp_holdover, waited, tick_request, model_tick);
   endtask
 
   // Count stamps that nobody asked for
@@ -383,6 +422,49 @@ module tb_timestamp;
       check("no stamp after core reset without core_clk", stray_stamps == 0);
       expect_stamp = 1'b1;
       snapshot("after core reset without core_clk", 32'd3000, 1'b1);
+    end
+
+    // Request 4 core_clk cycles after a 2 ns core reset pulse, before the time side has been through its link reset.
+    // Sextans-SSB interface, Resets, rules this out, since a detect pass must wait for a full reference load.
+    if ($test$plusargs("core_reset_short_request")) begin
+      int tick_request;
+      $display("request right after a short core reset: the stamp must be the time at the request's edge");
+      stamp_after_core_reset("before short core reset", 32'd3000);
+      ts_cycles(1);
+      expect_stamp = 1'b0;
+      core_rst_raw_n = 1'b0;
+      #2;
+      core_rst_raw_n = 1'b1;
+      repeat (4) @(posedge clk);
+      check("no stamp before the request", stray_stamps == 0);
+      expect_stamp = 1'b1;
+      request_stamp(tick_request);
+      check_stamp("request after short core reset", 32'd3000, 1'b1, now_ps(), tick_request);
+      check("request after short core reset: not older than the request", int'(stamp_tick) >= tick_request);
+    end
+
+    // Core reset inside a ts_clk stop, then a request on the first ts_clk edge. Sextans-SSB interface, Resets, rules
+    // this out, since ts_clk must run for 300 ns after core_rst_n falls. Stopping ts_clk leaves the edge count behind
+    // the edge grid that check_stamp uses, so this case comes last.
+    if ($test$plusargs("core_reset_time_clock_stopped")) begin
+      int tick_request;
+      $display("core reset with ts_clk stopped: the stamp after it must be fresh and must arrive");
+      stamp_after_core_reset("before core reset without ts_clk", 32'd3000);
+      @(posedge ts_clk);
+      expect_stamp = 1'b0;
+      ts_clock_on = 1'b0;
+      @(negedge ts_clk);
+      #20;
+      core_rst_raw_n = 1'b0;
+      #100;
+      core_rst_raw_n = 1'b1;
+      #200;
+      ts_clock_on = 1'b1;
+      @(posedge ts_clk);
+      check("no stamp while ts_clk is stopped", stray_stamps == 0);
+      expect_stamp = 1'b1;
+      request_stamp(tick_request);
+      check_fresh_stamp("request after core reset without ts_clk", 32'd3000, tick_request, 2000);
     end
 
     $display("%0d passed, %0d failed", passed, failed);
