@@ -35,11 +35,12 @@ scan-flush:
 	  --work $(OWN_CHECKS)/scan_flush_$(SCAN_STAGE)
 
 # Control outputs after each reset, synthesized and final netlists
+X_CHECK_ARGS ?=
 x-check x-check-synth:
-	python3 scripts/x_check.py --netlist $(BUILD)/synth.v --work $(OWN_CHECKS)/x_check_synth
+	python3 scripts/x_check.py --netlist $(BUILD)/synth.v --work $(OWN_CHECKS)/x_check_synth $(X_CHECK_ARGS)
 
 x-check-final:
-	python3 scripts/x_check.py --netlist $(BUILD)/final.v --work $(OWN_CHECKS)/x_check_final
+	python3 scripts/x_check.py --netlist $(BUILD)/final.v --work $(OWN_CHECKS)/x_check_final $(X_CHECK_ARGS)
 
 # Clock trees and hold at every corner in both modes, one corner a session
 # The final database takes sign-off's SPEF of the same corner when that is newer, else the reports extract their own

@@ -14,6 +14,7 @@ COPIED = ["rtl", "tb", "tests/timestamp"]
 def main():
     parser = argparse.ArgumentParser(description="Copy the RTL, benches and design file, and apply the ECO's patches.")
     parser.add_argument("--out", required=True, help="folder of the copy, relative to the repository's root")
+    parser.add_argument("--model", action="store_true", help="copy the reference model too")
     parser.add_argument("patches", nargs="+")
     args = parser.parse_args()
 
@@ -21,9 +22,10 @@ def main():
     if os.path.isdir(args.out):
         shutil.rmtree(args.out)
     os.makedirs(args.out)
-    for folder in COPIED:
-        shutil.copytree(folder, os.path.join(args.out, folder))
-    print(f"eco_source: copied {', '.join(COPIED)} into {args.out}")
+    copied = COPIED + (["model"] if args.model else [])
+    for folder in copied:
+        shutil.copytree(folder, os.path.join(args.out, folder), ignore=shutil.ignore_patterns("__pycache__"))
+    print(f"eco_source: copied {', '.join(copied)} into {args.out}")
 
     # Apply each patch, which must fit exactly
     for patch in args.patches:
@@ -41,6 +43,8 @@ def main():
     design["files"] = [os.path.join(args.out, path) for path in design["files"]]
     design["bench"]["files"] = [os.path.join(args.out, path) for path in design["bench"]["files"]]
     design["bench"]["inc"] = [os.path.join(args.out, path) for path in design["bench"]["inc"]]
+    if args.model:
+        design["model"] = os.path.join(args.out, design["model"])
     for path in design["files"] + design["bench"]["files"]:
         if not os.path.isfile(path):
             sys.exit(f"eco_source: {path} is missing from the copy")

@@ -19,6 +19,8 @@ Q_DELAY_NS = 0.05
 RELEASED_NS = 3000.0
 STATUS_REQUEST = 0x50000000
 DETECT_ALL_BEAMS = 0x40FF0000
+READ_TYPE = 2
+READ_REPLY_TYPE = 9
 TRAFFIC_WAIT_CYCLES = 40
 
 
@@ -85,7 +87,7 @@ def kit_models(settings, work):
     return models
 
 
-def testbench(top, module, srams, work):
+def testbench(top, module, srams, work, registers=()):
     inputs = [name for name, (direction, _) in module.ports.items() if direction == "input"]
     outputs = [name for name, (direction, _) in module.ports.items() if direction != "input"]
     watched = [name for name in CONTROL_OUTPUTS if name in outputs]
@@ -101,6 +103,8 @@ def testbench(top, module, srams, work):
         "  integer unknowns;",
         "  integer words_out;",
         "  integer refused;",
+        "  reg reply_next;",
+        "  reg [31:0] reply_header;",
         "  reg [8*16-1:0] phase;",
         "",
         f"  {top} dut (",
@@ -202,10 +206,27 @@ def testbench(top, module, srams, work):
             f"      send_header(32'h{STATUS_REQUEST:08x});",
             "      #300;",
             f"      send_header(32'h{DETECT_ALL_BEAMS:08x});",
-            "    end",
-            "  endtask",
-            "",
         ]
+        for unit, address, _ in registers:
+            lines += ["      #300;", f"      send_header(32'h{(READ_TYPE << 28) | (unit << 24) | (address << 16):08x});"]
+        lines += ["    end", "  endtask", ""]
+
+        # Show the payload of each read reply, with the unit and address of its header
+        if registers:
+            lines += [
+                "  initial reply_next = 1'b0;",
+                "  always @(posedge pkt_clk)",
+                "    if (pkt_out_valid === 1'b1 && pkt_out_ready === 1'b1) begin",
+                "      if (pkt_out_first === 1'b1) begin",
+                f"        reply_next = pkt_out_data[31:28] === 4'd{READ_REPLY_TYPE};",
+                "        reply_header = pkt_out_data;",
+                "      end else if (reply_next) begin",
+                '        $display("X_CHECK register %h phase %0s value %h", reply_header[27:16], phase, pkt_out_data);',
+                "        reply_next = 1'b0;",
+                "      end",
+                "    end",
+                "",
+            ]
 
     # Reset every domain, then each domain alone, with the clocks running and every other input still
     lines += ["  task settle(input [8*16-1:0] name, input real time_ns);",
@@ -263,6 +284,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings, for the kit")
     parser.add_argument("--top", default="sextans_ssb")
     parser.add_argument("--work", required=True, help="folder for the models, the bench and the simulation")
+    parser.add_argument("--register", action="append", default=[],
+                        help="UNIT:ADDRESS=VALUE, in hex: read the register after each release and expect VALUE; repeatable")
     args = parser.parse_args()
     report = Report()
     try:
@@ -296,7 +319,13 @@ def check(args, report):
 
     # Bench and simulation
     models = kit_models(settings, args.work)
-    bench, watched, scan_width = testbench(args.top, module, srams, args.work)
+    registers = []
+    for text in args.register:
+        match = re.fullmatch(r"([0-9a-fA-F]):([0-9a-fA-F]{1,2})=([0-9a-fA-F]{1,8})", text)
+        if not match:
+            raise ValueError(f"--register {text} is not UNIT:ADDRESS=VALUE in hex")
+        registers.append(tuple(int(field, 16) for field in match.groups()))
+    bench, watched, scan_width = testbench(args.top, module, srams, args.work, registers)
     missing = [name for name in CONTROL_OUTPUTS if name not in watched]
     report.check("control outputs present", not missing, f"watching {', '.join(watched)} and scan_out[{scan_width - 1}:0]"
                  + (f"; missing {', '.join(missing)}" if missing else ""))
@@ -319,7 +348,7 @@ def check(args, report):
         if match:
             phases.append((match.group(1), int(match.group(2)), int(match.group(3)),
                            f"{match.group(4)} words out, {match.group(5)} requests not accepted, ends with {match.group(6).strip()}"))
-        elif not re.fullmatch(r"X_CHECK (memory (not )?filled \S+|unknown .*|done)", line):
+        elif not re.fullmatch(r"X_CHECK (memory (not )?filled \S+|unknown .*|register [0-9a-fx]{3} phase .+ value [0-9a-fx]+|done)", line):
             raise NetlistError(f"cannot read '{line}'")
     if "X_CHECK done" not in lines or len(phases) != 2 + 2 * len(RESETS):
         raise NetlistError(f"the simulation ended after {len(phases)} phases")
@@ -329,6 +358,20 @@ def check(args, report):
         report.check(f"no unknown control output, {name}", samples > 0 and unknowns == 0,
                      f"{samples} samples at falling pkt_clk edges, {unknowns} unknown, {ending}"
                      + (f"; first: {'; '.join(examples)}" if examples else ""))
+
+    # Expect one read reply of each register with its reset value after each release
+    replies = {}
+    for line in lines:
+        match = re.fullmatch(r"X_CHECK register ([0-9a-fx]{3}) phase (.+) value ([0-9a-fx]+)", line)
+        if match:
+            replies.setdefault((match.group(1), match.group(2)), []).append(match.group(3))
+    for unit, address, value in registers:
+        for name, _, _, _ in phases:
+            if not name.endswith("released"):
+                continue
+            seen = replies.get((f"{unit:x}{address:02x}", name), [])
+            report.check(f"register {unit}:0x{address:02x} reads 0x{value:08x} after reset, {name}",
+                         len(seen) == 1 and seen[0] == f"{value:08x}", f"read replies {', '.join(seen) or 'none'}")
 
 
 if __name__ == "__main__":

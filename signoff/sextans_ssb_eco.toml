@@ -106,12 +106,3 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 3
-
-# Hand-off views, as make views writes them from the ECO's database
-[[rebuilt]]
-committed = "views/sextans_ssb.lef"
-built = "$build/../views/sextans_ssb.lef"
-
-[[rebuilt]]
-committed = "views/sextans_ssb_*.lib"
-built = "$build/../views/sextans_ssb_*.lib"
