@@ -84,6 +84,7 @@ signoff: finish reset-rewire reset-value views
 	$(MAKE) own-checks-eco || status=1; \
 	signoff run signoff/sextans_ssb_eco_1_2.toml --out build/signoff/eco12 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks-eco12 || status=1; \
+	$(MAKE) reset-value-report || status=1; \
 	$(MAKE) check-views-bad || status=1; \
 	$(MAKE) x-check-register-bad || status=1; \
 	exit $$status

@@ -112,11 +112,11 @@ x-check-register-bad: eco-synth
 	  build/own_checks_eco12/x_check_register_bad.log || { echo "x_check failed for another reason"; exit 1; }; \
 	echo "x_check failed the release 1.1 netlist on both reset values, as it must"
 
-# Setup, hold, recovery and removal of the changed flop, each mode and corner in a session of its own, with sign-off's
+# Setup, hold, recovery and removal of the changed flops, each mode and corner in a session of its own, with sign-off's
 # SPEF; FLOP_BUILD and FLOP_SPEF give the release 1.1 figures before the change
 FLOP_BUILD ?= $(ECO12_BUILD)
 FLOP_SPEF ?= build/signoff/eco12/parasitics
-FLOP_INSTANCES ?= u_correlator.shift_adjust\[3\]*
+FLOP_INSTANCES ?= $(shell cut -d' ' -f2 $(ECO12_BUILD)/register_changes.txt | sed 's/\[/\\[/; s/\]/\\]/; s/$$/$$_*/')
 .PHONY: reset-value-report
 reset-value-report:
 	@status=0; \

@@ -17,15 +17,19 @@ read_mode constraints/$mode.sdc
 report_line $channel "flop timing report, $database, mode $mode, corner $corner"
 report_line $channel "parasitics: $parasitics"
 
-# Find the named flops
+# Find the flops that each pattern names
 set flops {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match $pattern [string map {\\ {}} [$inst getName]]] && [$inst findITerm CLK] ne "NULL"} {
-    lappend flops [$inst getName]
+foreach one [split $pattern] {
+  set found 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $one [string map {\\ {}} [$inst getName]]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend flops [$inst getName]
+      incr found
+    }
   }
-}
-if {[llength $flops] == 0} {
-  error "no flop matches $pattern"
+  if {$found == 0} {
+    error "no flop matches $one"
+  }
 }
 
 # Report the worst path into D and RESET_B and out of CLK, each check
