@@ -190,3 +190,30 @@ Found after release 1.0
      - test=core_reset (phase with core_clk stopped, fails on the release
        1.0 RTL as the ECO sign-off's fault), the time stamp unit bench's
        case +core_reset_clock_stopped (``make known-misses``)
+   * - F2
+     - A detect pass from reset with only the reference loaded stored the
+       SSS DFT bins with the reset shift adjustment of 0, which clamps every
+       bin of a settled buffer, so the SSS search ran on signs alone. The
+       adjustment of +8 that the integration notes asked for still clamped a
+       quarter of the bins on 85% of settled beams. In the workload's
+       conditions no PCI changed. Below them (-20 to -12 dB), 12 of 256
+       beams reported another PCI at 0 than at +8, most of them beams that
+       were not detected.
+     - medium
+     - Release 1.2 resets the adjustment to +10, the smallest value that
+       clamps no bin of 512 settled beams in the workload's conditions, by
+       an inverter pair around each of two flops on the release 1.1 layout.
+     - test=core_reset (pass from reset without configuration writes,
+       fails on the release 1.1 RTL as the 1.2 sign-off's fault), the
+       four-state check's register read after each reset
+   * - F3
+     - The loop gain reset to 16, 2.34 times the gain that corrects a phase
+       error in one step at the reset period of 20 ms. From reset, 22 of 256
+       beams with offsets within the 25 Hz capture range were reported on
+       an alias 50 Hz or more away after 24 SSBs.
+     - medium
+     - Release 1.2 resets the gain to 3 (0.44 of the one-step gain), which
+       gave 0.51 Hz rms error after 24 SSBs and put no beam off the capture
+       range, in the same ECO (three flops).
+     - test=core_reset (the same pass from reset, and a second fault that
+       restores the gain of 16), the four-state check's register read

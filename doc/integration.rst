@@ -9,13 +9,14 @@ them. Ports, packets and registers are in the interface document.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the release 1.1 database (the
-release 1.0 layout after the reset rewire) into build/views. The LEF abstract
-and the six Liberty models are also committed in views/ (``make
-views-update`` copies them there), and sign-off checks that the committed
-files equal the ones just built. The rewire left them identical to those of
-release 1.0. The GDS, netlist and SPEF differ from release 1.0 in three
-nets.
+``make views`` writes the hand-off views of the release 1.2 database (the
+release 1.0 layout after the reset rewire of release 1.1 and the reset value
+change of release 1.2) into build/views. The LEF abstract and the six Liberty
+models are also committed in views/ (``make views-update`` copies them
+there), and sign-off checks that the committed files equal the ones just
+built. Both ECOs left them identical to those of release 1.0. The GDS,
+netlist and SPEF differ from release 1.0 in the nets and cells that the
+ECO records list.
 
 ================================= ============================================= ===========================
 File in build/views               Contents                                      Make target
@@ -117,7 +118,11 @@ held in reset, and every detect pass then waited for its time stamp and sent
 no result and no pass end until the next core reset released with core_clk
 running. ``make known-misses`` shows the unit bench's case
 ``+core_reset_clock_stopped`` failing on the release 1.0 RTL and passing on
-the release 1.1 copy.
+the release 1.1 copy. It also runs the two cases that break the condition on
+ts_clk, ``+core_reset_short_request`` (a request four core_clk cycles after
+a 2 ns core reset) and ``+core_reset_time_clock_stopped`` (ts_clk stopped
+through the core reset). Both get the stamp of the request before the reset
+on the release 1.1 and 1.2 copies, and are listed as misses.
 
 Using the results
 -----------------
@@ -136,9 +141,16 @@ Using the results
   an alias, for example +40 Hz to -10 Hz. You must resolve the multiple
   outside the block, for example by stepping the starting increments in
   50 Hz steps (109 units) and keeping the step with the highest SS-SINR.
-- The SSS shift adjustment resets to 0, which clamps most DFT bins of a
-  settled buffer. Write +8 for the 5-bit reference scale of the reference
-  load.
+- The SSS shift adjustment resets to +10 and the loop gain to 3, which
+  suit the reference load's full 5-bit scale and the reset period of 20 ms,
+  so a detect pass from reset needs no configuration write. Releases 1.0 and
+  1.1 reset them to 0 and 16. An adjustment of 0 clamps every DFT bin of a
+  settled buffer, and a gain of 16 at a 20 ms period puts beams near the
+  edge of the capture range on a wrong alias. With those releases, write
+  both after every core reset. If you load the reference below full scale,
+  raise the adjustment by one for each halving. At another period, keep the
+  gain near 0.44 of the one-step gain, which is inversely proportional to
+  the period (see the specification).
 
 Clock insertion delay
 ---------------------

@@ -206,7 +206,7 @@ Address   Bits   Access Reset Field
 ========= ====== ====== ===== ===================================================
 0x00      2:0    RW     3     forgetting shift k, factor 1 - 2^-k (k = 0 adds nothing old)
 0x00      8      RW     1     loop filter enabled
-0x00      23:16  RW     16    loop gain
+0x00      23:16  RW     3     loop gain
 0x01      7:0    W      \-    clears the valid flags and SSB counts of the beams set
 0x01      7:0    R      0     valid flags of beams 0 to 7
 0x02      15:0   R      0     saturation count
@@ -214,6 +214,10 @@ Address   Bits   Access Reset Field
 ========= ====== ====== ===== ===================================================
 
 A write to address 0x00 that changes k clears every valid flag and SSB count.
+The reset loop gain, 3, is 0.44 of the gain that corrects a phase error in
+one step at the reset period (see the specification). Releases 1.0 and 1.1
+reset it to 16, which is above twice that gain, so the loop did not settle at
+the reset period.
 
 Correlator (unit 2)
 ~~~~~~~~~~~~~~~~~~~
@@ -221,12 +225,15 @@ Correlator (unit 2)
 ======= ====== ====== ===== ===================================================
 Address Bits   Access Reset Field
 ======= ====== ====== ===== ===================================================
-0x00    5:0    RW     0     SSS shift adjustment, signed
+0x00    5:0    RW     10    SSS shift adjustment, signed
 0x01    0      R      0     reference loaded
 0x02    9:0    RW     53    detection threshold on SS-SINR, signed, 1/16 units
 ======= ====== ====== ===== ===================================================
 
-The reset threshold, 53, is 10 dB.
+The reset threshold, 53, is 10 dB. The reset SSS shift adjustment, +10,
+keeps every DFT bin of a settled buffer within the bin store when the
+reference load uses the full 5-bit scale, so a detect pass from reset needs
+no correlator write. Releases 1.0 and 1.1 reset the adjustment to 0.
 
 Idle and grants
 ---------------

@@ -71,10 +71,18 @@ the chip must provide.
 No miss is listed in signoff/pending. These are open or weak, though no
 sign-off check fails on them:
 
-- A core reset during which ts_clk is stopped, followed by a detect pass
-  before ts_clk runs again, can take the stamp of the last request before the
-  reset. The integration notes rule it out: ts_clk must run for at least
-  300 ns after core_rst_n falls.
+- Two time stamp cases outside the integration conditions fail on releases
+  1.1 and 1.2 (`make known-misses`): a request four core_clk cycles after a
+  2 ns core reset, and a request after a core reset through which ts_clk
+  was stopped, both get the stamp of the request before the reset. The
+  integration notes rule both out (ts_clk must run for 300 ns after
+  core_rst_n falls, and a pass needs a full reference load after a core
+  reset). On the first case release 1.0 gives a fresh stamp 5 ticks later
+  than the stamp rule, a window that the specification does not cover.
+- The release 1.2 reset values suit the full-scale 5-bit reference and the
+  reset period of 20 ms. Their figures come from the reference model
+  (scripts/reset_value_figures.py); the RTL was simulated at the workload's
+  period only.
 - The testbench's core_reset phase with core_clk stopped covers one stop
   length (1.5 us) and one restart phase, and does not check the stamp's time
   valid flag.
@@ -91,8 +99,6 @@ sign-off check fails on them:
   post-route ECO's hold repair.
 - The IR drop shows the partition's own grid only, since it is fed over every
   TopMetal2 strap. The chip's bumps are not modelled.
-- `make known-misses` keeps the test of release 1.0's fault. It fails on the
-  frozen release 1.0 RTL and passes on the release 1.1 copy.
 
 ## Tools
 
@@ -107,15 +113,18 @@ CI runs `.ci/run`, which calls `make ci`, in a clean clone with an empty HOME.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model check, time stamp unit bench on the RTL and on the release 1.1 copy, `signoff run --only lock,design,bench,mutants,coverage` for both configurations, the flow through global placement with its checks, `signoff run --early`, the floorplan check on a bad layout, and the project's own checks on their bad cases, except the views check, whose bad case needs the final views |
+| `make ci` | the test command: model check, time stamp unit bench on the RTL and on the release 1.1 copy, `signoff run --only lock,design,bench` for the release 1.0 and 1.1 configurations and `--only lock,design,bench,mutants,coverage` for release 1.2's, the flow through global placement with its checks, `signoff run --early`, the floorplan check on a bad layout, and the project's own checks on their bad cases, except the views and register checks, whose bad cases need the final views and the release 1.1 netlist |
 | `make place` | synthesis, floorplan, global placement and placement repair |
 | `make flow` | the release 1.0 flow to GDS: after detailed routing, extraction as sign-off takes it and two ECO rounds (`make eco`) |
 | `make reset-rewire` | the release 1.1 ECO on the release 1.0 database, after `make eco-source` (patched copy) and `make eco-synth` (its synthesis) |
-| `make signoff` | the release 1.0 flow to GDS, the release 1.1 ECO, the hand-off views, the whole sign-off of both configurations, the project's own checks on both databases and the views check's bad case (about 2 to 3 h on 8 threads, depending on the machine, outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make views` | the hand-off views of the release 1.1 database in build/views (doc/integration.rst); `make views-update` copies the LEF and Liberty files into views/ |
+| `make reset-value` | the release 1.2 ECO on the release 1.1 database, after `make eco12-source` (copy with both releases' patches), `make eco12-synth` and `make register-changes` (registers whose reset value the resynthesis changed) |
+| `make signoff` | the release 1.0 flow to GDS, the release 1.1 and 1.2 ECOs, the hand-off views, the whole sign-off of the three configurations, the project's own checks on the three databases, the register timing report and the bad cases of the views and register checks (about 2.5 to 3.5 h on 8 threads, depending on the machine, outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make views` | the hand-off views of the release 1.2 database in build/views (doc/integration.rst); `make views-update` copies the LEF and Liberty files into views/ |
 | `make check-views` | pins of the LEF, the Liberty models and the netlist against each other, and each model's clock-to-output against its corner timed alone; `make check-views-bad` must see it fail on a dropped pin and a model written with two corners loaded |
-| `make reset-pins-report` | recovery and removal on the moved reset pins, each mode and corner |
-| `make known-misses` | the unit test that fails on the frozen release 1.0 RTL, then the same test on the release 1.1 copy, which passes; it fails with the 1.0 result |
+| `make reset-pins-report` | recovery and removal on the reset pins that release 1.1 moved, each mode and corner |
+| `make reset-value-report` | setup, hold, recovery and removal of the five flops that release 1.2 changed, each mode and corner |
+| `make known-misses` | every listed miss of the time stamp unit bench on the releases it concerns: release 1.0's fault fails on the frozen RTL and passes on the release 1.1 copy, and the two cases outside the integration conditions fail on the release 1.1 and 1.2 copies; it passes when each miss is present and the fix holds |
+| `python3 scripts/reset_value_figures.py` | the model figures behind the release 1.2 reset values (11 minutes) |
 | `python3 model/generate_cases.py` | regenerates tests/cases (`--check` compares) |
 
 ## Releases
