@@ -33,3 +33,20 @@ sextans_ssb_eco,setup_slack_ns,0.16837
 sextans_ssb_eco,synth_cells,50955
 sextans_ssb_eco,timed_endpoints,34394
 sextans_ssb_eco,wire_length_um,2.89103e+06
+sextans_ssb_eco_1_2,bench_detect_cycles,222150
+sextans_ssb_eco_1_2,bench_lanes,3
+sextans_ssb_eco_1_2,bench_sample_drops,0
+sextans_ssb_eco_1_2,cell_area_um2,980796
+sextans_ssb_eco_1_2,core_area_um2,2.73582e+06
+sextans_ssb_eco_1_2,detect_overhead_cycles,5483.33
+sextans_ssb_eco_1_2,die_area_um2,2.80797e+06
+sextans_ssb_eco_1_2,excepted_endpoints,400
+sextans_ssb_eco_1_2,exceptions,25
+sextans_ssb_eco_1_2,hold_slack_ns,0.060121
+sextans_ssb_eco_1_2,max_delays_ns,8
+sextans_ssb_eco_1_2,period_ns,8.68
+sextans_ssb_eco_1_2,power_mw,39.3275
+sextans_ssb_eco_1_2,setup_slack_ns,0.168384
+sextans_ssb_eco_1_2,synth_cells,50856
+sextans_ssb_eco_1_2,timed_endpoints,34394
+sextans_ssb_eco_1_2,wire_length_um,2.89114e+06
