@@ -45,7 +45,7 @@ unclamped search on 5 of the 236 detected beams at 0 and at +8 and on 2 at
 The value follows from the specification's arithmetic. A noise-free beam's
 DFT bin is 1.23 times its PSS correlation C with the full-scale 5-bit
 reference (largest tap 15). The shift h = floor(e_peak / 2) + a places 2^h
-between |C| 2^(a - 15) and |C| 2^(a - 14), so a stored bin lies between
+between \|C\| 2^(a - 15) and \|C\| 2^(a - 14), so a stored bin lies between
 1.23 x 2^(14 - a) and twice that: 79 to 158 at +8, 40 to 79 at +9, 20 to 40
 at +10. +9 is the smallest value that keeps a noise-free bin within 127, and
 +10 leaves room for the noise of the workload's weakest beams. A reference
@@ -166,3 +166,98 @@ needed. The stage extracts as sign-off does and writes the database, netlist,
 GDS and each corner's SPEF into build/sextans_ssb_eco12, and ``make views``
 writes the hand-off views from them. The LEF and the six Liberty models came
 out identical to those of releases 1.0 and 1.1.
+
+Sign-off's frozen check, against build/sextans_ssb_eco/final.odb with ports,
+pins, pin order, outline, placement and clock tree kept, and no exception:
+
+============== =====
+Figure         Value
+============== =====
+cells_added    10
+cells_removed  0
+cells_moved    0
+cells_resized  0
+nets_rerouted  22
+============== =====
+
+The frozen check does not count fillers as start cells, so the ten fillers
+that the inverters replaced are not removed cells, and listing them under
+``except`` failed the check as names that match no change. A comparison of
+the two DEF files' NETS sections gives the same 22 nets: the 20 that the ECO
+touched and two neighbours that the detailed router moved (_32349_ and
+net29895). The configuration's goals stand at these figures.
+
+Before and after
+----------------
+
+Before is the sign-off of the release 1.1 database, after that of the
+release 1.2 database, both development runs without the release flag (DRC
+ran all 862 rules). Slacks are in ns, with 5% OCV and sign-off's extraction,
+at the slow, typical and fast corners. The changed flops' rows are the worst
+of the five flops, from ``make reset-value-report`` (scripts/flop_timing_report.tcl,
+one mode and corner a session on sign-off's SPEF).
+
+====================================== ======================== ========================
+Item                                   Release 1.1              Release 1.2
+====================================== ======================== ========================
+Setup func slow / typ / fast           0.168 / 3.438 / 5.153    0.168 / 3.438 / 5.153
+Setup shift slow / typ / fast          6.139 / 6.928 / 7.377    6.139 / 6.928 / 7.377
+Hold func slow / typ / fast            0.196 / 0.125 / 0.060    0.196 / 0.125 / 0.060
+Hold shift slow / typ / fast           0.196 / 0.125 / 0.060    0.196 / 0.125 / 0.060
+Recovery func slow / typ / fast        1.659 / 4.427 / 5.980    1.659 / 4.427 / 5.980
+Removal func slow / typ / fast         0.836 / 0.488 / 0.302    0.836 / 0.488 / 0.302
+Changed flops, setup at D, func        3.686 / 5.622 / 6.710    3.582 / 5.549 / 6.666
+Changed flops, hold at D, func         0.712 / 0.395 / 0.233    0.759 / 0.418 / 0.251
+Changed flops, setup from Q, func      2.431 / 4.742 / 6.061    2.424 / 4.738 / 6.055
+Changed flops, hold from Q, func       0.322 / 0.182 / 0.087    0.291 / 0.166 / 0.077
+Changed flops, recovery, func          2.755 / 5.078 / 6.391    2.752 / 5.077 / 6.390
+Changed flops, removal, func           4.379 / 2.531 / 1.485    4.379 / 2.531 / 1.485
+Changed flops, setup at D, shift       34.067 / 36.003 / 37.091 33.963 / 35.930 / 37.047
+Changed flops, hold at D, shift        0.712 / 0.395 / 0.233    0.759 / 0.418 / 0.251
+Changed flops, hold from Q, shift      0.322 / 0.182 / 0.087    0.291 / 0.165 / 0.077
+Hold-buffer share                      1.10%                    1.10%
+DRC violations                         0                        0
+LVS                                    pass                     pass
+Antenna                                0 nets                   0 nets
+Power, IR drop                         39.33 mW, 0.122%         39.33 mW, 0.122%
+====================================== ======================== ========================
+
+The block's worst paths do not pass through the changed flops, so its worst
+slacks did not move. The inverter at D adds delay ahead of each flop, which
+costs up to 0.10 ns of setup slack and adds hold slack. The Q inverter takes
+the logic loads off Q, so the scan path from Q, which sets the worst hold
+from the changed flops, got 10 ps faster at the fast corner. In shift mode test_mode holds the core reset synchronizer's output
+high, so the flops' reset pins are constant and no recovery or removal path
+reaches them, before or after.
+
+Sign-off of the release 1.2 configuration (signoff/sextans_ssb_eco_1_2.toml,
+which records its figures under sextans_ssb_eco_1_2 in runs/signoff.csv) in
+the development run wrote the record and gave::
+
+   PASS  equiv        6 of 6 items passed, 142 s
+   PASS  frozen       6 of 6 items passed, 253 s
+   PASS  gatesim      24 of 24 items passed, 357 s
+   PASS  drc          3 of 3 items passed, 1767 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 69 s
+   SIGNOFF PASS sextans_ssb_eco_1_2: 32 passed; not applicable: levels, record
+
+Equivalence compares the ECO netlist with the resynthesis register by
+register, so the inverted storage of the five bits is proved, not only
+simulated. The bench passes on the patched RTL, and gatesim runs it on the
+resynthesis and on the ECO netlist (24 of 24). The project's own checks on
+the release 1.2 database passed: scan flush through all 36 chains, the
+four-state check on the resynthesis and the ECO netlist with the two
+registers read at 0x0000000a and 0x00030103 after every reset, the clock and
+hold reports, the outline report and the views check.
+
+Not checked
+-----------
+
+The reset values were chosen from the reference model. The RTL runs from
+reset only at the workload's period of 9,216 samples, not at the reset
+period of 153,600, which would take about 17 times as long to simulate per
+SSB. The figures at the reset period are the model's. The two time stamp
+cases that the integration conditions rule out stay as listed misses (``make
+known-misses``), and fail on the release 1.1 and 1.2 copies alike, since this
+ECO does not touch the time stamp unit.

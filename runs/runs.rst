@@ -151,6 +151,16 @@ other files of this folder.
      - 0
      - 0
      - 980,723
+   * - release 1.2 ECO, reset values on the release 1.1 database, ten
+       inverters on filler sites (runs/eco_reset_values.rst)
+     - abfaa32
+     - reset value ECO, GDS, views, 1.2 sign-off: SIGNOFF PASS
+     - +0.168
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 980,796
 
 Closure by class
 ----------------
