@@ -161,6 +161,16 @@ other files of this folder.
      - 0
      - 0
      - 980,796
+   * - release 1.2, make signoff --release from a clean checkout
+       (runs/release_1_2.rst)
+     - abfaa32
+     - GDS, both ECOs, views, three sign-offs: SIGNOFF PASS
+     - +0.168
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 980,796
 
 Closure by class
 ----------------

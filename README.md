@@ -15,28 +15,31 @@ The picture is the routed design: eight beam SRAMs in two rows, the reference
 SRAM in the middle, samples and time on the west edge, packets on the east
 edge, clocks, resets and test in the south gap. It is from the clean-checkout
 run of commit 89f7e19, whose layout the release 1.0 run repeated byte for
-byte. Release 1.1 differs from it in three short nets, which do not show at
-this size.
+byte. Releases 1.1 and 1.2 differ from it in ten inverters and 25 nets,
+which do not show at this size.
 
-## Release 1.1
+## Release 1.2
 
-**Release 1.1, SIGNOFF PASS under the release bars.** It is release 1.0 with
-one fault fixed by a metal-only ECO on the release 1.0 layout: a core reset
-released while core_clk is stopped no longer leaves the time stamp handshake
-in reset.
+**Release 1.2, SIGNOFF PASS under the release bars.** It is release 1.1 with
+two reset values changed by a functional ECO on the release 1.1 layout: the
+SSS shift adjustment resets to +10 and the loop gain to 3, so that a detect
+pass from reset with only the reference loaded gives the results of a
+configured block (runs/eco_reset_values.rst gives the model figures behind
+both values).
 
-The figures are from commit 3eb1b58 (tag v1.1), built from a clean checkout
-by `make signoff SIGNOFF_FLAGS=--release` (runs/release_1_1.rst):
+The figures are from commit abfaa32 (tag v1.2), built from a clean checkout
+by `make signoff SIGNOFF_FLAGS=--release` (runs/release_1_2.rst):
 
 ```
 SIGNOFF PASS sextans_ssb: 30 passed; not applicable: frozen, rebuilt, levels, faults
-SIGNOFF PASS sextans_ssb_eco: 33 passed; not applicable: levels
-make exit 0 after 6773 s
+SIGNOFF PASS sextans_ssb_eco: 32 passed; not applicable: rebuilt, levels
+SIGNOFF PASS sextans_ssb_eco_1_2: 33 passed; not applicable: levels
+make exit 0 after 6821 s
 ```
 
-Sign-off gives the figures of the ECO database (signoff/sextans_ssb_eco.toml).
-The project's own reports give the rest, on that database with sign-off's
-SPEF of each corner.
+Sign-off gives the figures of the release 1.2 database
+(signoff/sextans_ssb_eco_1_2.toml). The project's own reports give the rest,
+on that database with sign-off's SPEF of each corner.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
@@ -48,23 +51,26 @@ SPEF of each corner.
 | Slew, capacitance, fanout (8, clocks too) | Liberty and SDC | no pin over, every mode and corner | sign-off electrical |
 | Hold buffers and delay cells | < 8% of cell area | 1.10% (655 hold buffers, 6 other delay cells) | scripts/hold_report.tcl |
 | Skew per domain, SRAM pins included | <= 0.6 ns | 0.463 ns (core_clk, slow); pkt 0.056, rx 0.223, ts 0.050 | scripts/clock_report.tcl |
+| Skew at the core_clk and pkt_clk crossing flops | <= 0.6 ns | 0.259 ns (slow) | scripts/clock_report.tcl |
 | Insertion delay | <= 2.7 ns | 2.469 ns (core_clk, slow, shift) | scripts/clock_report.tcl |
 | Domains matched for shift mode | <= 0.2 ns | 0.187 ns (slow), 0.124 (typ), 0.087 (fast) | scripts/clock_report.tcl |
 | Aspect ratio | <= 1.6 | die 1.228 | scripts/outline_report.tcl |
 | Die area (goal) | <= 2,810,000 um2 | 1857.12 x 1512.00 um, 2,807,965 um2 | sign-off goals |
-| Cells added, removed, moved, resized (goals) | 0 | 0, 0, 0, 0 | sign-off frozen |
-| Nets rerouted (goal) | <= 3 | 3 | sign-off frozen |
+| Cells added, removed, moved, resized (goals) | 10, 0, 0, 0 | 10, 0, 0, 0 | sign-off frozen |
+| Nets rerouted (goal) | <= 22 | 22 | sign-off frozen |
+| Reset values, SSS shift adjustment and accumulator control | 0x0000000a, 0x00030103 | read after every reset on the resynthesis and the ECO netlist | scripts/x_check.py |
 | Static IR drop, VDD / VSS | <= 3% | 0.122% / 0.103% at 39.33 mW, fed over all TopMetal2 pins | sign-off ir |
 | DRC, LVS | 0 | 0 violations in 590 rules (release bars; all 862 rules clean on the same database in the development run); LVS PASS | sign-off drc, lvs |
 | Detect pass, `detect_cycles - 650000 / lanes` | <= 7,500 | 222,150 - 216,667 = 5,483 | sign-off bench, workload run |
 | Lanes, sample drops | 3 to 6, 0 | 3, 0 | sign-off bench |
 | Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 98.4% lines, 98.0% branches; 29 of 30, 17 of 20 | sign-off coverage, mutants |
-| Instances | about 33,000 (estimate) | 39,645 logic cells at synthesis, buffers and ties aside; 55,436 placed | sign-off size, final report |
+| Instances | about 33,000 (estimate) | 39,640 logic cells at synthesis, buffers and ties aside; 55,446 placed | sign-off size, final report |
 
-runs/release_1_1.rst holds the run's stage times, the hand-off views and
-their comparison with release 1.0, and runs/eco_core_reset.rst the ECO. The
-[integration notes](doc/integration.rst) describe the hand-off views and what
-the chip must provide.
+runs/release_1_2.rst holds the run's stage times and checks, and
+runs/release_1_1.rst and runs/release_1_0.rst those of the earlier releases.
+The [integration notes](doc/integration.rst) describe the hand-off views,
+which are identical to those of releases 1.0 and 1.1, and what the chip must
+provide.
 
 ## Open
 
@@ -133,6 +139,7 @@ CI runs `.ci/run`, which calls `make ci`, in a clean clone with an empty HOME.
 | --- | --- | --- | --- | --- |
 | 1.0 | ffed185 | v1.0 | first release, RTL frozen at 9c14b62, flow from RTL to GDS and hand-off views | runs/release_1_0.rst |
 | 1.1 | 3eb1b58 | v1.1 | core reset clears the time reset synchronizer, metal-only ECO | runs/release_1_1.rst, runs/eco_core_reset.rst |
+| 1.2 | abfaa32 | v1.2 | SSS shift adjustment resets to +10 and loop gain to 3, functional ECO with ten inverters on filler sites | runs/release_1_2.rst, runs/eco_reset_values.rst |
 
 Later RTL changes need a reason from a report, a review or a failing test.
 runs/runs.rst lists every run of the flow.
