@@ -71,23 +71,27 @@ finish: eco
 
 flow: finish
 
-# Everything from a clean checkout to GDS and the hand-off views, then sign-off and the project's own checks of release
-# 1.0, of the release 1.1 ECO and of the release 1.2 ECO, each on its own database; hours, so outside CI. The views
-# come from the release 1.2 database and come first, since its sign-off compares the committed ones with them.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# Everything from a clean checkout to GDS and the hand-off views, then sign-off and the project's own checks; hours, so
+# outside CI. The views come first, since sign-off compares the committed ones with them. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-signoff: finish reset-rewire reset-value views
+signoff: finish views
 	@status=0; \
 	signoff run signoff/sextans_ssb.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks-1-0 || status=1; \
-	signoff run signoff/sextans_ssb_eco.toml --out build/signoff/eco $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
-	signoff run signoff/sextans_ssb_eco_1_2.toml --out build/signoff/eco12 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks-eco12 || status=1; \
-	$(MAKE) reset-value-report || status=1; \
+	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-views-bad || status=1; \
 	$(MAKE) x-check-register-bad || status=1; \
 	exit $$status
+
+# Release 1.2 rebuilt from its commit in a worktree of its own and signed off there, as its README describes
+RELEASE_1_2_COMMIT = abfaa32ad64e238e2ea39c15a388b19ecf035dc6
+RELEASE_1_2 = build/release_1_2
+.PHONY: release-1-2
+release-1-2:
+	if [ -d $(RELEASE_1_2) ]; then git worktree remove --force $(RELEASE_1_2); fi
+	git worktree prune
+	git worktree add --detach $(RELEASE_1_2) $(RELEASE_1_2_COMMIT)
+	$(MAKE) -C $(RELEASE_1_2) signoff SIGNOFF_FLAGS=--release
 
 # Flow through global placement, with the checks that CI holds it to
 ci-place: place_global
@@ -106,32 +110,28 @@ early: place_global
 ci:
 	bash scripts/run_ci.sh
 
-# Listed misses of the time stamp unit bench, each run on the releases it concerns: release 1.0's fault must fail on
-# the frozen RTL and pass on the release 1.1 copy, and the two cases outside the integration conditions must fail on
-# the release 1.1 and 1.2 copies. It passes when every listed miss is present and the fix holds.
+# Listed misses of the time stamp unit bench: two cases outside the integration conditions must fail, and the core
+# reset case that release 1.1 fixed must pass. It passes when every listed miss is present and the fix holds.
 UNIT_BENCH = tests/timestamp/run.sh
-known-misses: eco-source eco12-source
+UNIT_BUILD = build/timestamp
+known-misses:
 	@status=0; \
 	miss() { \
-	  if BUILD_DIR=$(abspath .)/$$1 sh $$2 +$$3 > /dev/null; then \
-	    echo "KNOWN-MISS $$1 +$$3: passed, but it is a listed miss"; status=1; \
-	  elif grep -q "^FAIL $$4" $$1/tests/timestamp/run.log; then \
-	    echo "KNOWN-MISS $$1 +$$3: fails as listed: $$(grep -c '^FAIL' $$1/tests/timestamp/run.log) checks failed"; \
+	  if BUILD_DIR=$(abspath $(UNIT_BUILD)) sh $(UNIT_BENCH) +$$1 > /dev/null; then \
+	    echo "KNOWN-MISS +$$1: passed, but it is a listed miss"; status=1; \
+	  elif grep -q "^FAIL $$2" $(UNIT_BUILD)/tests/timestamp/run.log; then \
+	    echo "KNOWN-MISS +$$1: fails as listed: $$(grep -c '^FAIL' $(UNIT_BUILD)/tests/timestamp/run.log) checks failed"; \
 	  else \
-	    echo "KNOWN-MISS $$1 +$$3: failed without the line FAIL $$4"; status=1; \
+	    echo "KNOWN-MISS +$$1: failed without the line FAIL $$2"; status=1; \
 	  fi; \
 	}; \
-	miss build $(UNIT_BENCH) core_reset_clock_stopped "after core reset without core_clk: stamp arrives"; \
-	if BUILD_DIR=$(abspath $(ECO_BUILD)) sh $(ECO_SOURCE)/$(UNIT_BENCH) +core_reset_clock_stopped > /dev/null; then \
-	  echo "KNOWN-MISS $(ECO_BUILD) +core_reset_clock_stopped: passes, the release 1.1 fix holds"; \
+	miss core_reset_short_request "request after short core reset: not older than the request"; \
+	miss core_reset_time_clock_stopped "request after core reset without ts_clk: not older than the request"; \
+	if BUILD_DIR=$(abspath $(UNIT_BUILD)) sh $(UNIT_BENCH) +core_reset_clock_stopped > /dev/null; then \
+	  echo "KNOWN-MISS +core_reset_clock_stopped: passes, the release 1.1 fix holds"; \
 	else \
-	  echo "KNOWN-MISS $(ECO_BUILD) +core_reset_clock_stopped: failed, but the release 1.1 fix must pass it"; status=1; \
+	  echo "KNOWN-MISS +core_reset_clock_stopped: failed, but the release 1.1 fix must pass it"; status=1; \
 	fi; \
-	for copy in $(ECO_BUILD) $(ECO12_BUILD); do \
-	  miss $$copy $$copy/source/$(UNIT_BENCH) core_reset_short_request "request after short core reset: not older than the request"; \
-	  miss $$copy $$copy/source/$(UNIT_BENCH) core_reset_time_clock_stopped \
-	    "request after core reset without ts_clk: not older than the request"; \
-	done; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
@@ -163,5 +163,4 @@ layout-picture:
 -include mk/own_checks.mk
 
 # Hand-off views
-include mk/eco.mk
 include mk/views.mk

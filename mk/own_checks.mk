@@ -35,7 +35,8 @@ scan-flush:
 	  --work $(OWN_CHECKS)/scan_flush_$(SCAN_STAGE)
 
 # Control outputs after each reset, synthesized and final netlists
-X_CHECK_ARGS ?=
+# The SSS shift adjustment and the accumulator's control register must read their reset values after each reset
+X_CHECK_ARGS ?= --register 2:00=0a --register 1:00=00030103
 x-check x-check-synth:
 	python3 scripts/x_check.py --netlist $(BUILD)/synth.v --work $(OWN_CHECKS)/x_check_synth $(X_CHECK_ARGS)
 
@@ -118,3 +119,18 @@ clock-report-bad hold-report-bad: %-report-bad:
 	    || { echo "hold_report failed for another reason"; exit 1; }; \
 	fi; \
 	echo "$*_report failed the case with five delay cells in one branch, as it must"
+
+# The reset value check must fail when it expects release 1.1's values, an SSS shift adjustment of 0 and a loop gain
+# of 16, on this netlist
+.PHONY: x-check-register-bad
+x-check-register-bad:
+	@mkdir -p $(OWN_CHECKS)
+	@python3 scripts/x_check.py --netlist $(BUILD)/synth.v --work $(OWN_CHECKS)/x_check_register_bad \
+	  --register 2:00=00 --register 1:00=00100103 > $(OWN_CHECKS)/x_check_register_bad.log 2>&1; \
+	status=$$?; tail -n 12 $(OWN_CHECKS)/x_check_register_bad.log; \
+	if [ $$status -eq 0 ]; then echo "x_check passed a netlist whose SSS shift adjustment does not reset to 0"; exit 1; fi; \
+	grep -q "^FAIL register 2:0x00 reads 0x00000000 after reset, core released: read replies 0000000a" \
+	  $(OWN_CHECKS)/x_check_register_bad.log \
+	  && grep -q "^FAIL register 1:0x00 reads 0x00100103 after reset, core released: read replies 00030103" \
+	  $(OWN_CHECKS)/x_check_register_bad.log || { echo "x_check failed for another reason"; exit 1; }; \
+	echo "x_check failed both reset values of release 1.1, as it must"

@@ -1,7 +1,7 @@
 # Hand-off views of the partition
 
 VIEWS ?= build/views
-VIEW_BUILD ?= $(ECO12_BUILD)
+VIEW_BUILD ?= $(BUILD)
 OWN_CHECKS ?= build/own_checks
 VIEW_STAGE = python3 flow/stage.py --build $(VIEWS)
 VIEW_MODES = func shift
@@ -27,7 +27,7 @@ VIEW_SESSIONS = $(addprefix view-lib-,$(VIEW_PAIRS)) view-abstract view-scan vie
 .PHONY: views views-update check-views check-views-bad views-bad-case view-abstract view-scan view-copies
 
 # Every view of the final database, two sessions at a time
-views: reset-value
+views: finish
 	@mkdir -p $(VIEWS)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j2 $(VIEW_SESSIONS) || exit 1; \

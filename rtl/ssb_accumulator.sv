@@ -193,7 +193,8 @@ module ssb_accumulator (
         if (!rst_n) begin
             forget_shift <= 3'd3;
             loop_enable <= 1'b1;
-            loop_gain <= 8'd16;
+            // 3 is 0.44 of the gain that corrects a phase error in one step at the reset period
+            loop_gain <= 8'd3;
         end else begin
             forget_shift <= reg_wdata[2:0];
             loop_enable <= reg_wdata[8];

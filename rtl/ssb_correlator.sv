@@ -173,7 +173,8 @@ module ssb_correlator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift_adjust <= '0;
+      // +10 keeps every bin of a settled buffer within the store for a full-scale 5-bit reference
+      shift_adjust <= 6'd10;
       threshold <= 10'd53;
     end else if (reg_req && reg_write && idle) begin
       if (reg_addr == 8'h00) begin

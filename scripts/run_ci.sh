@@ -26,13 +26,11 @@ run_step() {
 
 run_step model_check bash -c "python3 model/check_model.py && python3 model/generate_cases.py --check"
 run_step timestamp_unit bash tests/timestamp/run.sh
-run_step signoff_function signoff run signoff/sextans_ssb.toml --only lock,design,bench --out build/ci/signoff_function
-run_step eco_unit make eco-unit
-run_step signoff_eco_function signoff run signoff/sextans_ssb_eco.toml --only lock,design,bench --out build/ci/signoff_eco_function
-run_step eco12_source make eco12-source
-run_step signoff_eco12_function signoff run signoff/sextans_ssb_eco_1_2.toml --only lock,design,bench,mutants,coverage \
-    --out build/ci/signoff_eco12_function
+run_step signoff_function signoff run signoff/sextans_ssb.toml --only lock,design,bench,mutants,coverage \
+    --out build/ci/signoff_function
 run_step flow_place make ci-place
+run_step x_check_register_bad make x-check-register-bad
+run_step known_misses make known-misses
 run_step signoff_early make early
 run_step floorplan_check_bad make check-floorplan-bad
 run_step own_checks_bad make own-checks-bad

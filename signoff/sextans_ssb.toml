@@ -72,3 +72,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement"
+
+# Release 2.0 is the power-reduced revision of release 1.2, whose final netlist draws 39.33 mW on the workload at the
+# typical corner. The next base-layer revision of the chip budgets 20% less for the block.
+[[goal]]
+figure = "power_mw"
+max = 31.46
+
+# Hand-off views, as make views writes them from the final database
+[[rebuilt]]
+committed = "views/sextans_ssb.lef"
+built = "$build/../views/sextans_ssb.lef"
+
+[[rebuilt]]
+committed = "views/sextans_ssb_*.lib"
+built = "$build/../views/sextans_ssb_*.lib"

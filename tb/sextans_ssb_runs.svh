@@ -293,7 +293,7 @@
     check_register(ROTATOR, 8'h11, RESET_PERIOD_LAST, "period after a core reset");
     check_register(ACCUMULATOR, 8'h00, RESET_ACCUMULATOR_CONTROL, "accumulator control after a core reset");
     check_register(ACCUMULATOR, 8'h02, 0, "saturation count after a core reset");
-    check_register(CORRELATOR, 8'h00, 0, "SSS shift adjustment after a core reset");
+    check_register(CORRELATOR, 8'h00, RESET_SSS_ADJUSTMENT, "SSS shift adjustment after a core reset");
     check_register(CORRELATOR, 8'h01, 0, "reference loaded after a core reset");
     check_register(CORRELATOR, 8'h02, RESET_THRESHOLD, "threshold after a core reset");
 
@@ -660,6 +660,8 @@
     expect_equal("pass end word of a detect sent right behind a load", end_word, 32'h0000_00FF);
     for (int b = 0; b < 8; b++) check_empty_result(results[b], 0);
 
+    // Set the loop gain to 16, which the check of beam 2's first loop update assumes
+    send_write(ACCUMULATOR, 8'h00, 32'h0010_0103);
     short_layout();
     arm_timeline(0);
     stream_to_index(4750);
@@ -732,14 +734,15 @@
   // Frequency offsets beyond half the SSB rate
 
   // Every P, every bin and every SSS sum of an all-zero buffer is 0, so the peak is pair 0, the SINR is the
-  // offset 121 alone and the SSS metric is L2(0). The run leaves the SSS shift adjustment at 0.
+  // offset 121 alone and the SSS metric is L2(0). The SSS shift is the adjustment alone, which the run leaves at its
+  // reset value.
   task automatic check_zero_result(input packet_t packet, input int count);
     string what;
     what = $sformatf("result of beam %0d, whose buffer holds only zeros,", packet.unit);
     expect_equal({what, " word 1 without the time flags"}, packet.payload[0] & 32'h07FF_FFFF,
                  {6'd0, 1'b1, 1'(121 >= threshold), 24'd0});
     expect_equal({what, " word 2"}, packet.payload[1], 32'd121 << 16);
-    expect_equal({what, " word 3"}, packet.payload[2], {8'(count), 24'd0});
+    expect_equal({what, " word 3"}, packet.payload[2], {8'(count), 3'd0, 5'(RESET_SSS_ADJUSTMENT), 16'd0});
     expect_equal({what, " word 4"}, packet.payload[3], 0);
   endtask
 

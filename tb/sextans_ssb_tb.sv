@@ -30,9 +30,10 @@ module sextans_ssb_tb;
   // Sample rate and register reset values
   localparam real SAMPLE_RATE = 7.68e6;
   localparam int RESET_THRESHOLD = 53;
+  localparam int RESET_SSS_ADJUSTMENT = 10;
   localparam int RESET_SSS_OFFSET = 548;
   localparam int RESET_PERIOD_LAST = 153599;
-  localparam logic [31:0] RESET_ACCUMULATOR_CONTROL = 32'h0010_0103;
+  localparam logic [31:0] RESET_ACCUMULATOR_CONTROL = 32'h0003_0103;
   localparam logic [31:0] FIRST_SECOND = 32'd1_400_000_000;
 
   // Ports
@@ -151,9 +152,12 @@ module sextans_ssb_tb;
   // Core and packet clocks
   // pkt_clk toggles in the same step as each rising core_clk edge, so that both edges fall in one time step and
   // core-to-pkt paths see the values from before the edge, as at the pins.
+  bit core_clock_stopped = 1'b0;
+
   initial begin : core_clock_generator
     #(core_phase);
     forever begin
+      wait (!core_clock_stopped);
       core_clk = 1'b1;
       pkt_clk = ~pkt_clk;
       #(core_period / 2.0);
@@ -216,6 +220,19 @@ module sextans_ssb_tb;
     if (phase + count * core_period_ps() < at_ps || !at_edge) count++;
     return phase + count * core_period_ps();
   endfunction
+
+  // Stop core_clk low after its next cycle. pkt_clk stops with it, as the chip's divider does.
+  task automatic stop_core_clock();
+    @(posedge core_clk);
+    core_clock_stopped = 1'b1;
+    #(core_period);
+  endtask
+
+  // Restart with a rising edge now, and count later edges from it
+  task automatic start_core_clock();
+    core_phase = real'(now_ps() % core_period_ps()) / 1000.0;
+    core_clock_stopped = 1'b0;
+  endtask
 
   // Rising ts_clk edges are numbered as ts_cycle counts them, from 1
   function automatic longint ts_edge_ps(input longint index);
@@ -1298,8 +1315,11 @@ module sextans_ssb_tb;
   task automatic release_reset(input int domain);
     case (domain)
       0: begin
-        @(posedge core_clk);
-        #(core_period / 4.0);
+        // Release at once while core_clk is stopped, and count the two edges after its restart
+        if (!core_clock_stopped) begin
+          @(posedge core_clk);
+          #(core_period / 4.0);
+        end
         core_rst_n = 1'b1;
         @(posedge core_clk);
         @(posedge core_clk);
@@ -1427,32 +1447,49 @@ module sextans_ssb_tb;
                    name, case_meta[0], case_meta[1], case_meta[2], case_meta[3], case_meta[4]));
   endtask
 
-  // Stream a case and compare its packets out
-  task automatic run_case(input string name);
+  // Stream a case and compare its packets out. Without settings_written the case's writes to the correlator and to the
+  // accumulator's control register are left out, so that those registers keep their reset values.
+  task automatic run_case(input string name, input bit settings_written = 1'b1);
     int unsigned early_words;
+    int unsigned queued;
+    longint accepted_before;
     longint limit;
+    bit left_out;
     status_t status;
 
     load_case(name);
     case_sample_count = case_meta[0];
+    case_tail_open = 1'b0;
     early_words = 0;
+    queued = 0;
+    accepted_before = input_accepted;
+    left_out = 1'b0;
 
     // Hold each detect header until the replies and passes ahead of it are out, so that the header edge fixes the
     // start of its pass and the edge of its time stamp. The cases leave the pass start to the bench in any event.
     for (int n = 0; n < case_meta[1]; n++) begin
+      // Skip a settings write from its header to the next header
+      if (case_packets[n][32])
+        left_out = !settings_written && case_packets[n][31:28] == WRITE &&
+                   (case_packets[n][27:24] == CORRELATOR || case_packets[n][27:24] == ACCUMULATOR &&
+                    case_packets[n][23:16] == 8'h00);
+      if (left_out) continue;
       input_queue.push_back(case_packets[n] | {24'd0, is_detect(case_packets[n]), 39'd0});
+      queued++;
       if (case_packets[n][63:40] == 0) early_words++;
     end
+    if (queued != case_meta[1]) note($sformatf("case %s: %0d packet-in words left out", name, case_meta[1] - queued));
     compare_count = case_meta[2];
     compare_index = 0;
     compare_active = compare_count > 0;
 
     // Configuration words, then the samples
     limit = core_cycle + 50000;
-    while (input_accepted < early_words) begin
+    while (input_accepted - accepted_before < early_words) begin
       @(posedge core_clk);
       if (core_cycle > limit) begin
-        stop($sformatf("only %0d of the %0d configuration words were accepted", input_accepted, early_words));
+        stop($sformatf("only %0d of the %0d configuration words were accepted", input_accepted - accepted_before,
+                       early_words));
       end
     end
     core_cycles(100);
@@ -1463,7 +1500,7 @@ module sextans_ssb_tb;
       core_cycles(20000);
       if (samples_offered % 8192 < 1400 || samples_offered == case_meta[0])
         note($sformatf("%0d samples offered, %0d packet-in words accepted, %0d packet-out words compared",
-                       samples_offered, input_accepted, compare_index));
+                       samples_offered, input_accepted - accepted_before, compare_index));
     end
     core_cycles(200);
     case_tail_open = 1'b1;
@@ -1474,7 +1511,7 @@ module sextans_ssb_tb;
       core_cycles(1000);
       if (core_cycle > limit) begin
         stop($sformatf("only %0d of %0d expected packet-out words arrived (%0d packet-in words of %0d accepted)",
-                       compare_index, compare_count, input_accepted, case_meta[1]));
+                       compare_index, compare_count, input_accepted - accepted_before, queued));
       end
     end
     wait_input_sent();
@@ -1569,6 +1606,81 @@ module sextans_ssb_tb;
     if (cycles > bound) fail($sformatf("detect pass took %0d core cycles, over the bound of %0d", cycles, bound));
   endtask
 
+  // Settings at their reset values
+
+  // The reset_values case writes the correlator's settings and the accumulator's control register at their reset
+  // values, so its packets out must match again when it runs from reset with those writes left out.
+  task automatic run_reset_values();
+    note("reset values: core and rx reset, then the reset_values case without its settings writes");
+
+    // Reset the sample domain too, since only both resets together clear the drop count, and number the case's
+    // samples from 0 again
+    pause_stream();
+    assert_reset(0);
+    assert_reset(2);
+    sample_limit = 0;
+    samples_offered = 0;
+    repeat (8) @(posedge rx_clk);
+    release_reset(2);
+    release_reset(0);
+    check_register(CORRELATOR, 8'h00, RESET_SSS_ADJUSTMENT, "SSS shift adjustment before the pass from reset");
+    check_register(CORRELATOR, 8'h02, RESET_THRESHOLD, "threshold before the pass from reset");
+    check_register(ACCUMULATOR, 8'h00, RESET_ACCUMULATOR_CONTROL, "accumulator control before the pass from reset");
+
+    // Compare every packet out, then make sure that every beam's result came from a filled buffer
+    for (int b = 0; b < 8; b++) last_valid[b] = 1'b0;
+    run_case("reset_values", 1'b0);
+    for (int b = 0; b < 8; b++)
+      expect_equal($sformatf("buffer valid in the result of beam %0d from the reset values", b), last_valid[b], 1);
+    note("reset values: the results of all eight beams match the case");
+  endtask
+
+  // Core reset with core_clk stopped
+
+  task automatic run_core_reset_clock_stopped();
+    packet_t results[8];
+    logic [7:0] seen;
+    logic [31:0] end_word;
+    longint stop_ps;
+
+    note("core reset with core_clk stopped: load the reference, then stop core_clk and pkt_clk");
+    send_reference(5, 256);
+    wait_reference_loaded();
+    stop_core_clock();
+    stop_ps = now_ps();
+
+    // Assert and release the reset inside the stop, with ts_clk running
+    #200.0;
+    assert_reset(0);
+    #400.0;
+    if (pkt_in_ready !== 1'b0 || pkt_out_valid !== 1'b0)
+      fail("packet ports are not quiet in a core reset with core_clk stopped");
+    note("core reset with core_clk stopped: release");
+
+    // Restart 900 ns after the release, so that the stop outlasts the time side's own link reset
+    fork
+      release_reset(0);
+      begin
+        #900.0;
+        start_core_clock();
+        note($sformatf("core reset with core_clk stopped: core_clk restarts after %0.2f ns stopped",
+                       (now_ps() - stop_ps) / 1000.0 + core_period / 2.0));
+      end
+    join
+
+    // Load the reference again, since the reset cleared it
+    check_register(CORRELATOR, 8'h01, 0, "reference loaded after a core reset with core_clk stopped");
+    send_reference(5, 256);
+    wait_reference_loaded();
+
+    // A pass into the idle block must end, with its stamp at the derived edge
+    send_detect(8'hFF);
+    collect_pass(results, seen, end_word, 20000);
+    expect_equal("pass end word after a core reset with core_clk stopped", end_word, 32'h0000_00FF);
+    expect_equal("results after a core reset with core_clk stopped", seen, 8'hFF);
+    for (int b = 0; b < 8; b++) check_empty_result(results[b], 0);
+  endtask
+
   // Run selection
 
   initial begin : watchdog
@@ -1599,7 +1711,11 @@ module sextans_ssb_tb;
     case (test_name)
       "workload": run_workload();
       "case":     run_case(case_name);
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_core_reset_clock_stopped();
+        run_reset_values();
+      end
       "pkt_reset": run_pkt_reset();
       "rx_reset": run_rx_reset();
       "ts_reset": run_ts_reset();

@@ -18,6 +18,15 @@ run of commit 89f7e19, whose layout the release 1.0 run repeated byte for
 byte. Releases 1.1 and 1.2 differ from it in ten inverters and 25 nets,
 which do not show at this size.
 
+## Status
+
+Release 1.2 at commit abfaa32 is the signed-off design. Main carries release
+2.0, a power-reduced revision of release 1.2 with the same function, ports,
+clocks, modes and targets, built anew from RTL. Its RTL, model and testbench
+are release 1.2's, with the release 1.1 and 1.2 changes merged in, and it has
+not been laid out yet. `make release-1-2` rebuilds and signs off release 1.2
+from its commit in a worktree under build/.
+
 ## Release 1.2
 
 **Release 1.2, SIGNOFF PASS under the release bars.** It is release 1.1 with
@@ -27,7 +36,7 @@ pass from reset with only the reference loaded gives the results of a
 configured block (runs/eco_reset_values.rst gives the model figures behind
 both values).
 
-The figures are from commit abfaa32 (tag v1.2), built from a clean checkout
+The figures are from commit abfaa32, built from a clean checkout
 by `make signoff SIGNOFF_FLAGS=--release` (runs/release_1_2.rst):
 
 ```
@@ -38,7 +47,7 @@ make exit 0 after 6821 s
 ```
 
 Sign-off gives the figures of the release 1.2 database
-(signoff/sextans_ssb_eco_1_2.toml). The project's own reports give the rest,
+(signoff/sextans_ssb_eco_1_2.toml at that commit). The project's own reports give the rest,
 on that database with sign-off's SPEF of each corner.
 
 | Target | Limit | Result | Source |
@@ -119,27 +128,26 @@ CI runs `.ci/run`, which calls `make ci`, in a clean clone with an empty HOME.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model check, time stamp unit bench on the RTL and on the release 1.1 copy, `signoff run --only lock,design,bench` for the release 1.0 and 1.1 configurations and `--only lock,design,bench,mutants,coverage` for release 1.2's, the flow through global placement with its checks, `signoff run --early`, the floorplan check on a bad layout, and the project's own checks on their bad cases, except the views and register checks, whose bad cases need the final views and the release 1.1 netlist |
+| `make ci` | the test command: model check, time stamp unit bench, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, the register check's bad case, the listed misses, `signoff run --early`, the floorplan check on a bad layout, and the project's own checks on their bad cases, except the views check, whose bad case needs the final views |
 | `make place` | synthesis, floorplan, global placement and placement repair |
-| `make flow` | the release 1.0 flow to GDS: after detailed routing, extraction as sign-off takes it and two ECO rounds (`make eco`) |
-| `make reset-rewire` | the release 1.1 ECO on the release 1.0 database, after `make eco-source` (patched copy) and `make eco-synth` (its synthesis) |
-| `make reset-value` | the release 1.2 ECO on the release 1.1 database, after `make eco12-source` (copy with both releases' patches), `make eco12-synth` and `make register-changes` (registers whose reset value the resynthesis changed) |
-| `make signoff` | the release 1.0 flow to GDS, the release 1.1 and 1.2 ECOs, the hand-off views, the whole sign-off of the three configurations, the project's own checks on the three databases, the register timing report and the bad cases of the views and register checks (about 2.5 to 3.5 h on 8 threads, depending on the machine, outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make views` | the hand-off views of the release 1.2 database in build/views (doc/integration.rst); `make views-update` copies the LEF and Liberty files into views/ |
+| `make flow` | the flow to GDS: after detailed routing, extraction as sign-off takes it and two ECO rounds (`make eco`) |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off, the project's own checks and the bad cases of the views and register checks (hours, outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make release-1-2` | release 1.2 from commit abfaa32 in a worktree under build/, and its own `make signoff --release` (about 2 h on 8 threads) |
+| `make views` | the hand-off views of the final database in build/views (doc/integration.rst); `make views-update` copies the LEF and Liberty files into views/ |
 | `make check-views` | pins of the LEF, the Liberty models and the netlist against each other, and each model's clock-to-output against its corner timed alone; `make check-views-bad` must see it fail on a dropped pin and a model written with two corners loaded |
-| `make reset-pins-report` | recovery and removal on the reset pins that release 1.1 moved, each mode and corner |
-| `make reset-value-report` | setup, hold, recovery and removal of the five flops that release 1.2 changed, each mode and corner |
-| `make known-misses` | every listed miss of the time stamp unit bench on the releases it concerns: release 1.0's fault fails on the frozen RTL and passes on the release 1.1 copy, and the two cases outside the integration conditions fail on the release 1.1 and 1.2 copies; it passes when each miss is present and the fix holds |
+| `make known-misses` | the listed misses of the time stamp unit bench: the two cases outside the integration conditions must fail, and the release 1.1 fix must pass its case |
 | `python3 scripts/reset_value_figures.py` | the model figures behind the release 1.2 reset values (11 minutes) |
 | `python3 model/generate_cases.py` | regenerates tests/cases (`--check` compares) |
 
 ## Releases
 
-| Release | Commit | Tag | Change | Record |
-| --- | --- | --- | --- | --- |
-| 1.0 | ffed185 | v1.0 | first release, RTL frozen at 9c14b62, flow from RTL to GDS and hand-off views | runs/release_1_0.rst |
-| 1.1 | 3eb1b58 | v1.1 | core reset clears the time reset synchronizer, metal-only ECO | runs/release_1_1.rst, runs/eco_core_reset.rst |
-| 1.2 | abfaa32 | v1.2 | SSS shift adjustment resets to +10 and loop gain to 3, functional ECO with ten inverters on filler sites | runs/release_1_2.rst, runs/eco_reset_values.rst |
+A clone holds no tags, so releases are named by commit.
+
+| Release | Commit | Change | Record |
+| --- | --- | --- | --- |
+| 1.0 | ffed185 | first release, RTL frozen at 9c14b62, flow from RTL to GDS and hand-off views | runs/release_1_0.rst |
+| 1.1 | 3eb1b58 | core reset clears the time reset synchronizer, metal-only ECO | runs/release_1_1.rst, runs/eco_core_reset.rst |
+| 1.2 | abfaa32 | SSS shift adjustment resets to +10 and loop gain to 3, functional ECO with ten inverters on filler sites | runs/release_1_2.rst, runs/eco_reset_values.rst |
 
 Later RTL changes need a reason from a report, a review or a failing test.
 runs/runs.rst lists every run of the flow.
