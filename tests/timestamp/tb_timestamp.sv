@@ -165,6 +165,13 @@ module tb_timestamp;
     longint first_edge;
     longint lead_ps;
     longint stamped;
+    longint early_edges;
+    logic held;
+    logic arrived;
+    logic [31:0] seen_second;
+    logic [23:0] seen_tick;
+    logic seen_time_valid;
+    logic seen_holdover;
     waited = 1;
     while (!stamp_valid && waited < 400) begin
       @(posedge clk);
@@ -177,18 +184,38 @@ module tb_timestamp;
     stamped = first_edge + STAMP_EDGE - 1;
     if (lead_ps <= LATE_WINDOW_PS && stamped + 2 <= ts_edge_count && int'(stamp_tick) == port_tick(stamped + 1))
       stamped++;
+    held = stamped + 1 <= ts_edge_count && ts_edge_count - (stamped + 1) < HISTORY;
+    arrived = stamp_valid;
+    seen_second = stamp_second;
+    seen_tick = stamp_tick;
+    seen_time_valid = stamp_time_valid;
+    seen_holdover = stamp_holdover;
+
+    // Let the model reach the stamped edge when the stamp came before it, so that the expected tick is the model's
+    early_edges = stamped + 1 - ts_edge_count;
+    for (int step = 0; step < 4 * STAMP_EDGE && ts_edge_count < stamped + 1; step++) begin
+      #(TS_PERIOD_PS * 1ps);
+    end
     expected = port_tick(stamped);
 
-    check({name, ": stamp arrives"}, stamp_valid);
-    check({name, ": second"}, stamp_second == second);
-    check({name, ": time valid"}, stamp_time_valid == time_valid);
-    check({name, ": model holds the stamped edge"}, stamped + 1 <= ts_edge_count && ts_edge_count - (stamped + 1) < HISTORY);
-    check({name, ": tick at the stamped edge"}, int'(stamp_tick) == expected);
-    check({name, ": holdover"}, stamp_holdover == (int'(stamp_tick) >= HOLDOVER_TICK));
-    $display("%-34s second %0d tick %0d valid %0b holdover %0b (edge %0d from the toggle, %0.2f ns ahead of the first, expected tick %0d)",
-             name, stamp_second, stamp_tick, stamp_time_valid, stamp_holdover, stamped - first_edge + 1,
-             lead_ps / 1000.0, expected);
-    stamp_latency = int'(stamp_tick) - tick_request;
+    check({name, ": stamp arrives"}, arrived);
+    check({name, ": second"}, seen_second == second);
+    check({name, ": time valid"}, seen_time_valid == time_valid);
+    check({name, ": model holds the stamped edge"}, held);
+    check({name, ": tick at the stamped edge"}, int'(seen_tick) == expected);
+    check({name, ": holdover"}, seen_holdover == (int'(seen_tick) >= HOLDOVER_TICK));
+    if (ts_edge_count < stamped + 1)
+      $display("%-34s second %0d tick %0d valid %0b holdover %0b (edge %0d from the toggle, %0.2f ns ahead of the first, ts_clk stopped before that edge, no expected tick)",
+               name, seen_second, seen_tick, seen_time_valid, seen_holdover, stamped - first_edge + 1, lead_ps / 1000.0);
+    else if (early_edges > 0)
+      $display("%-34s second %0d tick %0d valid %0b holdover %0b (edge %0d from the toggle, %0.2f ns ahead of the first, stamp came %0d edges before it, expected tick %0d)",
+               name, seen_second, seen_tick, seen_time_valid, seen_holdover, stamped - first_edge + 1,
+               lead_ps / 1000.0, early_edges, expected);
+    else
+      $display("%-34s second %0d tick %0d valid %0b holdover %0b (edge %0d from the toggle, %0.2f ns ahead of the first, expected tick %0d)",
+               name, seen_second, seen_tick, seen_time_valid, seen_holdover, stamped - first_edge + 1,
+               lead_ps / 1000.0, expected);
+    stamp_latency = int'(seen_tick) - tick_request;
   endtask
 
   // Read the time into a real first, since Verilator truncates $realtime to whole ns inside an expression
