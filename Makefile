@@ -164,3 +164,4 @@ layout-picture:
 
 # Hand-off views
 include mk/views.mk
+include mk/power.mk
