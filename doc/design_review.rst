@@ -217,3 +217,102 @@ Found after release 1.0
        range, in the same ECO (three flops).
      - test=core_reset (the same pass from reset, and a second fault that
        restores the gain of 16), the four-state check's register read
+
+Power plan review
+-----------------
+
+The power plan of release 2.0 (the section on power in the specification)
+was worked through in the same way before its RTL was written: gate enable
+setup against the gate's earlier clock, hold on gated branches, skew at the
+crossing flops, shift mode through the gates, register writes and resets
+while units are gated, and the predicted savings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan gated the pkt_clk port words on pkt_in_valid and
+       pkt_out_ready. A valid flag behind such a gate never clears after a
+       single-beat packet, and an output register that loads only when the
+       sink is ready never fills for a sink that raises ready after valid,
+       which deadlocks the result queue.
+     - high
+     - The gates hold only the data and first flag. The input word loads on
+       a taken beat and the output word whenever a new word moves in (the
+       output register empty or its beat taken); the valid and toggle flops
+       stay ungated. The plan now says so.
+     - tests/gating runs packet_port (single-beat packets answered once,
+       a sink that raises ready after valid, ready toggling every cycle)
+       and queue
+   * - P2
+     - The enable list left out register writes and commands. Writes are
+       granted only while a unit is idle, when its datapath enables are low,
+       so a clear of the SSB counts, a change of k or a write to rotator
+       0x12 between samples would be lost.
+     - high
+     - Every gate in front of a register that a write or command changes
+       has the unit's register request in its enable (configuration, count,
+       state and index gates).
+     - tests/gating run idle_registers (each write read back in the next
+       packet, arm at 0x12 between trickled samples, clears by mask, change
+       of k)
+   * - P3
+     - A gated branch takes 0.54 to 0.79 ns at the slow corner from the
+       gate's CLK pin to its flops, more than the 0.2 ns the plan gave, and
+       the plan had no insertion budget for it. A skew measure that counts
+       the gate's CLK pin as a sink reads 0.74 ns plus the flop spread.
+     - medium
+     - Skew is measured between flop and SRAM clock pins, the gate's own
+       setup check times its enable, and the insertion budget names the
+       gated branch. The flow balances the ungated register tree against the
+       gated branches after the tree is built.
+     - scripts/clock_report.tcl (skew among flop and SRAM pins, insertion),
+       sign-off clocks
+   * - P4
+     - A gate's delay grows by 2.18 from fast to slow, a buffer's by 1.87, so
+       a gated branch balanced at slow arrives about 0.08 ns early at fast.
+       A chain hop from a gated branch into an ungated one can need another
+       delay cell, and the hold budget did not count these hops.
+     - low
+     - The hold budget names these hops, and the hold-buffer share is read
+       after the tree.
+     - scripts/hold_report.tcl (hold-buffer share at every corner)
+   * - P5
+     - The predicted 15 mW of the register gates did not follow from its
+       own basis (2,620 flops give 11.7 mW of clock pins and 13.1 mW of
+       tree share), the pkt_clk words were counted at the core_clk rate, and
+       the 2 mW for the leaf buffers counted gated leaves at full rate.
+     - low
+     - The table gives a lower and an upper bound for the gates and 0.8 to
+       1.2 mW for the leaf buffers. The lower bound alone reaches 27.3 mW.
+     - the power estimates of the clock-tree netlist
+       (runs/power_breakdown.rst) and sign-off power
+   * - P6
+     - A disabled SRAM with A_REN high costs 0.32 pJ a clock edge, 0.31 mW
+       for the nine macros, where both enables low cost none.
+     - low
+     - The wrappers raise A_REN only with the macro enabled.
+     - the SRAM rows of the power breakdown, the locked testbench
+   * - P7
+     - The worst path of release 1.2 (u_accumulator.read_beam to g_sum,
+       +0.168 ns) launches on the ungated tree and captures behind a gate.
+       Rebuilding both trees moves its skew by more than its slack.
+     - low
+     - The launch and capture pair stays among the tree targets; the flow
+       balances the ungated register tree against the gated branches.
+     - flow timing after the tree and sign-off setup at the slow corner
+   * - P8
+     - Keeping a hold condition on the D side of a pipeline operand adds a
+       mux (0.21 to 0.23 ns at the slow corner), more than the worst slack.
+     - low
+     - The D side stays unconditional wherever the gate's enable is the
+       exact load condition; a condition stays on the D side only behind a
+       superset enable.
+     - sign-off setup at the slow corner
+

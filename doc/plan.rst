@@ -447,9 +447,187 @@ early, which centres the 0 to 0.35 ns divider offset, and each crossing pair
 is held within 0.25 ns of local skew, so the skew at the crossing is at most
 0.25 + 0.175 = 0.425 ns.
 
-Clock gates (sg13g2_slgcp_1, test enable from scan_en) stop the clock of the
-lanes, the SSS bin store, the per-beam state and the configuration registers
-while they are idle.
+Clock gates (sg13g2_slgcp_1 behind ssb_clock_gate, test enable from scan_en)
+stop the clock of every register group that does not load on most cycles.
+The section on power lists them.
+
+Power
+-----
+
+Release 1.2 draws 39.33 mW on the testbench's workload at the typical corner,
+and release 2.0 must draw at most 31.46 mW with the same function, ports,
+clocks and modes. The release 1.2 breakdown (runs/power_breakdown.rst) shows
+where the power goes:
+
+========================================== ========= ===========================================
+Part                                       mW        Cause
+========================================== ========= ===========================================
+core_clk tree above the gates              15.54     623 buffers, all sg13g2_buf_16, toggling on
+                                                     every edge
+flop clock pins                            14.90     12.78 of it on the 2,884 core_clk flops that
+                                                     hang on the ungated tree, 4.46 uW each
+SRAMs                                      2.49      reads 2.09, writes 0.10, clock only 0.31
+logic and data buffers                     2.83
+flop data                                  1.77
+clock tree below the 55 gates, gates       1.78
+========================================== ========= ===========================================
+
+Of the ungated core_clk flops, groups holding 1,915 flops (8.04 mW) load a
+new value on fewer than 1% of the edges. The revision therefore attacks the
+clock network in three ways.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Every register group that loads on a minority of edges moves behind a clock
+gate. A group written as ``if (load) q <= d`` gets a gate whose enable is
+``load`` and an unconditional D input. Where the exact load condition is deep,
+the enable is a cheaper superset built from flops and the original condition
+stays on the D side. Every gate in front of a register that a register write
+or a command changes has the unit's register request (a flop) in its enable,
+because register writes are granted only while the unit is idle, when its
+datapath enables are low. The gated RTL is therefore cycle-exact at the ports
+and in every register read-back. Pipeline operands (the measure unit's
+item, square and power stages, the SSS metric pipeline, the rotator's scan
+stages, the correlator's lane operands and reference words) now hold their
+last value while their valid bit is low, so the logic behind them stops
+toggling too. No read of these registers is qualified by anything other than
+their valid bit. Synchronizers stay on the ungated tree.
+
+============== ===== ===== ======================================================= ===========
+Unit           Gates Flops Enables                                                 Share
+============== ===== ===== ======================================================= ===========
+ssb_measure    14    517   stage valid bits, beam start, final-state decode,       0.004-1.3%
+                           record busy
+ssb_correlator 6     290   register write, beam and slot states, lane steps,       0.001-34%
+                           reference shifts
+ssb_sss_search 2     301   search start or search state, capture window or         1.0-3.3%
+                           pipeline busy
+ssb_packet     13    403   queue entry writes (4 + 4), request, reference and      0.004-0.09%
+                           reply parser steps, pkt_clk port data words (66 flops)
+ssb_beam_port  16    328   request (address), one cycle after an access (read     4.6%
+                           data)
+ssb_timestamp  1     58    acknowledged snapshot                                   1 edge
+ssb_ingress    1     32    FIFO not empty                                          4.2%
+ssb_accumulator 11   369   take, step bits of the read-modify-write, loop engine   0.06-7.6%
+ssb_rotator    12    324   word valid, scan and rotation steps, loop update        0.002-38%
+============== ===== ===== ======================================================= ===========
+
+Share is the fraction of core_clk edges (pkt_clk edges for the two port
+words) with the enable high in the workload. The pkt_clk port words hold only
+data and the first flag. The input word loads on a taken beat and the output
+word whenever a new word moves in (the output register is empty or the beat
+is taken), while the valid and toggle flops of both ports stay ungated. Every enable comes from flops
+through at most a few levels of AND and OR, with no arithmetic or compare on a
+datapath. After the change about 330 core_clk flops stay on the ungated tree:
+state machines, valid and handshake bits, the accumulator's step chain and
+read pointers, which load on most cycles, and synchronizers.
+
+The read data register of each beam port now loads only in the cycle after
+an access (a new flop, ``access_done``, holds the registered request), since
+the macro holds its output between accesses. The address register loads only
+on a request. The write data register keeps its ungated form, because
+synthesis merges the eight ports' copies into one register of 32 flops.
+
+Gate timing. A gate's CLK pin sits at the top of its branch, so its clock
+arrives earlier than its flops' clock by the branch's insertion delay, at most
+about 0.6 ns at the slow corner with one or two buffer levels below a gate.
+The latch in sg13g2_slgcp_1 needs the enable before that earlier edge.
+Enables come from flops through at most about six levels, about 1.5 ns at the
+slow corner, so each enable has more than 5 ns to spare in the 8.68 ns
+period. The block's worst setup path in release 1.2 (+0.168 ns,
+u_accumulator.read_beam[1] to g_sum[0].im_value[33]) ends at a D pin behind
+an existing gate, and no new logic is added on it. The two pkt_clk gates take
+their enables from the pkt_in_valid and pkt_out_ready ports, whose input delay
+is half the 17.36 ns period.
+
+SRAMs
+~~~~~
+
+The wrappers enable a macro only for a read or a write, so an enabled macro
+never idles. In release 1.2 A_REN was the inverse of A_WEN, so a disabled
+macro saw A_REN high, and its clock edges cost 0.32 pJ each against 36 pJ for
+a read, 0.31 mW for the nine macros together. With both enables low the
+Liberty gives no energy for such an edge, so the wrappers now raise A_REN only
+with the macro enabled (one AND gate, on an input with several ns of setup
+slack). The SRAM clocks stay ungated, because a gate ahead of A_CLK would add
+its delay to the read path, which already needs 6.45 ns of the 8.68 ns period
+at the slow corner.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder places a buffer above each cluster of at most eight sinks.
+Release 1.2 used sg13g2_buf_16 for these leaf buffers, whose internal energy
+per edge is four times that of sg13g2_buf_4 and whose input loads the level
+above with 17 fF instead of 3.7 fF. Eight flop clock pins and a cluster's wire
+need no more than sg13g2_buf_4, so the leaf buffer becomes sg13g2_buf_4. The
+root and the levels above keep sg13g2_buf_8 and sg13g2_buf_16.
+
+Each clock gate is placed at the centre of its sinks before the tree is
+built, so that the wire which toggles on every edge ends where the gated
+branch begins. The builder then makes a subtree below each gate and balances
+the gates as sinks of the tree above. A gated branch, from the gate's CLK pin
+to its flops, takes 0.54 ns at the slow corner with two leaf buffers below the
+gate and 0.74 to 0.79 ns with five to nineteen, against about 0.25 ns for an
+ungated leaf, so the tree above a gate is that much shorter. With release
+1.2's insertion of 2.47 ns, the deepest gated branch keeps the 2.7 ns limit if
+the builder does not raise the ungated branches. Skew is measured between the
+clock pins of flops and SRAMs, as in the section on clock trees. A gate's CLK
+pin is not a sink: the gate's own setup check times its enable, and the 0.54
+to 0.79 ns by which its clock leads its flops is part of that check, not of
+the skew. The targets stay those of the section on clock trees, including the
+launch and capture pair of the worst path (u_accumulator.read_beam on the
+ungated tree, g_sum behind a gate) and the core_clk and pkt_clk crossing
+flops, now that the pkt_clk port words sit behind gates.
+
+In shift mode scan_en drives every gate's SCE input high, so every gated flop
+shifts on scan_clk through its gate. Shift paths between a gated and an
+ungated flop, or between two gates' branches, see the skew of func mode, and
+the flow's hold repair treats them with scan_en left free. A gate's delay
+scales from the slow corner to the fast one by 2.18, a buffer's by 1.87, so a
+gated branch balanced at slow arrives about 0.08 ns early at fast. A chain hop
+from a gated branch to an ungated one can then need one more delay cell
+(sg13g2_dlygate4sd1_1, 14.5 um2). With every newly gated flop on such a hop
+this would take 6% of the cell area, within the 8% limit but well above the
+2% of the hold budget, so the hold-buffer share is checked after the tree.
+
+Downsizing
+~~~~~~~~~~
+
+After hold repair, cells on paths with more than the setup margin of slack
+(0.4 ns) are downsized to save power, and hold is repaired again. The
+operand registers whose hold condition moved into the gate lose the mux on
+their D input (about 0.2 ns at the slow corner), which gives back more than
+the downsizing takes. Routing and
+the post-route ECO then time and repair the result with extracted
+parasitics, as before.
+
+Predicted savings
+~~~~~~~~~~~~~~~~~
+
+================================== ========== =====================================================
+Change                             Predicted  Basis
+================================== ========== =====================================================
+register clock gates               12 to 22   lower bound: the clock pins of the 1,915 flops that
+                                   mW         load on under 1% of edges (7.96 mW) and their 240
+                                              leaf sg13g2_buf_16 (4.6 mW), less the new gates'
+                                              clock pins (0.2 mW) and padding of the ungated
+                                              branches (0.6 mW); upper bound: all 2,620 newly
+                                              gated core_clk flops (11.7 mW) and their share of
+                                              the ungated tree (13.1 mW), less 2.7 mW for the
+                                              branches while enabled
+leaf buffers sg13g2_buf_4          0.8 to 1.2 14.7 uW for each of about 51 leaf buffers that still
+                                   mW         toggle on every edge, and the gated leaves at their
+                                              enable share
+SRAM read enable low while idle    0.3 mW     the disabled macros' clock edges
+gates at the centre of their sinks 0.3 mW     shorter always-toggling wire
+downsizing                         0.1 mW     logic and data buffers draw 2.8 mW in all
+================================== ========== =====================================================
+
+The lower bound already meets the target (39.33 - 12 = 27.3 mW against 31.46
+mW). Each prediction is checked on the placed and clock-tree netlists with
+the workload's activity before a full run (runs/power_breakdown.rst).
 
 Hold budget
 -----------
