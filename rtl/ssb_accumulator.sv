@@ -211,8 +211,21 @@ module ssb_accumulator (
         end
     end
 
-    // Request the stored word, which is only defined while the flag is set
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Request the stored word, which is only defined while the flag is set. Keep the gate open on the cycle
+    // after a take (step[2]) and while a write strobe is set, so the strobes clear.
+    logic request_load;
+    logic request_clock;
+
+    assign request_load = rotated_take | step[2] | rotated_valid | (|acc_write);
+
+    ssb_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (request_load),
+        .test_enable (test_enable),
+        .gated_clk   (request_clock)
+    );
+
+    always_ff @(posedge request_clock or negedge rst_n) begin
         if (!rst_n) begin
             acc_read <= '0;
             acc_write <= '0;
@@ -228,36 +241,60 @@ module ssb_accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rotated_take) begin
-            acc_addr <= rotated_word;
-            take_beam <= rotated_beam;
-            take_start <= rotated_start;
-            take_end <= rotated_end;
-            take_lost <= rotated_lost;
-        end
+    // Hold the window position of the take
+    logic take_clock;
+
+    ssb_clock_gate u_take_gate (
+        .clk         (clk),
+        .enable      (rotated_take),
+        .test_enable (test_enable),
+        .gated_clk   (take_clock)
+    );
+
+    always_ff @(posedge take_clock) begin
+        acc_addr <= rotated_word;
+        take_beam <= rotated_beam;
+        take_start <= rotated_start;
+        take_end <= rotated_end;
+        take_lost <= rotated_lost;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge take_clock or negedge rst_n) begin
         if (!rst_n) begin
             take_valid <= 1'b0;
             take_correlate <= 1'b0;
-        end else if (rotated_take) begin
+        end else begin
             take_valid <= valid[rotated_beam];
             take_correlate <= valid[rotated_beam] & (ssb_open[rotated_beam] | rotated_start[rotated_beam]);
         end
     end
 
     // Capture the read word and form the forgetting term
-    always_ff @(posedge clk) begin
-        if (step[5]) begin
-            memory_i <= beam_rdata[32 * take_beam + 16 +: 16];
-            memory_q <= beam_rdata[32 * take_beam +: 16];
-        end
-        if (step[6]) begin
-            forget_i <= $signed({memory_i[15], memory_i}) - ($signed({memory_i[15], memory_i}) >>> forget_shift);
-            forget_q <= $signed({memory_q[15], memory_q}) - ($signed({memory_q[15], memory_q}) >>> forget_shift);
-        end
+    logic memory_clock;
+    logic forget_clock;
+
+    ssb_clock_gate u_memory_gate (
+        .clk         (clk),
+        .enable      (step[5]),
+        .test_enable (test_enable),
+        .gated_clk   (memory_clock)
+    );
+
+    always_ff @(posedge memory_clock) begin
+        memory_i <= beam_rdata[32 * take_beam + 16 +: 16];
+        memory_q <= beam_rdata[32 * take_beam +: 16];
+    end
+
+    ssb_clock_gate u_forget_gate (
+        .clk         (clk),
+        .enable      (step[6]),
+        .test_enable (test_enable),
+        .gated_clk   (forget_clock)
+    );
+
+    always_ff @(posedge forget_clock) begin
+        forget_i <= $signed({memory_i[15], memory_i}) - ($signed({memory_i[15], memory_i}) >>> forget_shift);
+        forget_q <= $signed({memory_q[15], memory_q}) - ($signed({memory_q[15], memory_q}) >>> forget_shift);
     end
 
     assign stored_i = memory_i[15:4];
@@ -289,17 +326,24 @@ module ssb_accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rotated_valid) begin
-            acc_wdata <= {new_i, new_q};
-        end
+    logic write_clock;
+
+    ssb_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (rotated_valid),
+        .test_enable (test_enable),
+        .gated_clk   (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+        acc_wdata <= {new_i, new_q};
     end
 
     // Count samples with a clamped component
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge write_clock or negedge rst_n) begin
         if (!rst_n) begin
             saturation_count <= '0;
-        end else if (rotated_valid & take_valid & (clamp_i | clamp_q) & (saturation_count != 16'hFFFF)) begin
+        end else if (take_valid & (clamp_i | clamp_q) & (saturation_count != 16'hFFFF)) begin
             saturation_count <= saturation_count + 16'd1;
         end
     end
@@ -312,7 +356,20 @@ module ssb_accumulator (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Open the state gate on any register request, a superset of the clears
+    logic state_load;
+    logic state_clock;
+
+    assign state_load = step[7] | stream_gap | reg_req;
+
+    ssb_clock_gate u_state_gate (
+        .clk         (clk),
+        .enable      (state_load),
+        .test_enable (test_enable),
+        .gated_clk   (state_clock)
+    );
+
+    always_ff @(posedge state_clock or negedge rst_n) begin
         if (!rst_n) begin
             valid <= '0;
             ssb_open <= '0;
@@ -388,7 +445,7 @@ module ssb_accumulator (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge state_clock or negedge rst_n) begin
         if (!rst_n) begin
             answer_due <= 1'b0;
             update_due <= 1'b0;
@@ -475,10 +532,19 @@ module ssb_accumulator (
     // Find the normalizing shift. The leading one of max(|C_re|, |C_im|) is the leading one of their OR.
     assign read_magnitude = read_value[SUM_BITS-1] ? -read_value : read_value;
 
-    always_ff @(posedge clk) begin
+    logic magnitude_clock;
+
+    ssb_clock_gate u_magnitude_gate (
+        .clk         (clk),
+        .enable      (step[13] | step[14]),
+        .test_enable (test_enable),
+        .gated_clk   (magnitude_clock)
+    );
+
+    always_ff @(posedge magnitude_clock) begin
         if (step[13]) begin
             magnitude <= read_magnitude;
-        end else if (step[14]) begin
+        end else begin
             magnitude <= magnitude | read_magnitude;
         end
     end
@@ -492,28 +558,56 @@ module ssb_accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (step[15]) begin
-            normal_shift <= (leading > 6'd14) ? 5'(leading - 6'd14) : 5'd0;
-            sums_zero <= magnitude == '0;
-        end
+    logic shift_clock;
+
+    ssb_clock_gate u_shift_gate (
+        .clk         (clk),
+        .enable      (step[15]),
+        .test_enable (test_enable),
+        .gated_clk   (shift_clock)
+    );
+
+    always_ff @(posedge shift_clock) begin
+        normal_shift <= (leading > 6'd14) ? 5'(leading - 6'd14) : 5'd0;
+        sums_zero <= magnitude == '0;
     end
 
     assign shifted = 16'(read_value >>> normal_shift);
 
-    always_ff @(posedge clk) begin
-        if (step[16]) begin
-            entry_u <= shifted;
-        end
+    logic entry_u_clock;
+
+    ssb_clock_gate u_entry_u_gate (
+        .clk         (clk),
+        .enable      (step[16]),
+        .test_enable (test_enable),
+        .gated_clk   (entry_u_clock)
+    );
+
+    always_ff @(posedge entry_u_clock) begin
+        entry_u <= shifted;
+    end
+
+    // Queue the normalized pair for the CORDIC, in sample order
+    logic entry_load;
+    logic entry_clock;
+
+    assign entry_take = entry_valid & ~engine_run;
+    assign entry_load = step[17] | entry_valid;
+
+    ssb_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
         if (step[17]) begin
             entry_v <= shifted;
         end
     end
 
-    // Queue the normalized pair for the CORDIC, in sample order
-    assign entry_take = entry_valid & ~engine_run;
-
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge entry_clock or negedge rst_n) begin
         if (!rst_n) begin
             entry_valid <= 1'b0;
             entry_change <= 1'b0;
@@ -552,7 +646,20 @@ module ssb_accumulator (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Run the engine clock from the queued entry to the answer
+    logic engine_load;
+    logic engine_clock;
+
+    assign engine_load = entry_valid | engine_run;
+
+    ssb_clock_gate u_engine_gate (
+        .clk         (clk),
+        .enable      (engine_load),
+        .test_enable (test_enable),
+        .gated_clk   (engine_clock)
+    );
+
+    always_ff @(posedge engine_clock or negedge rst_n) begin
         if (!rst_n) begin
             engine_run <= 1'b0;
             engine_step <= '0;
@@ -568,7 +675,7 @@ module ssb_accumulator (
     end
 
     // Fold the left half plane on entry
-    always_ff @(posedge clk) begin
+    always_ff @(posedge engine_clock) begin
         if (entry_take & entry_change) begin
             if (entry_u[15]) begin
                 cordic_u <= -18'(entry_u);
@@ -598,7 +705,7 @@ module ssb_accumulator (
     assign gain_sum = gain_total + (loop_gain[gain_bit] ? 17'(signed'(cordic_angle)) : 17'sd0);
     assign gain_next = gain_sum >>> 1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge engine_clock) begin
         if (entry_take & entry_change) begin
             gain_total <= '0;
         end else if (engine_run & ~cordic_active) begin
@@ -625,7 +732,7 @@ module ssb_accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge engine_clock) begin
         if (engine_run & (engine_step == 5'd21)) begin
             loop_delta <= 12'(gain_next >>> 4);
         end

@@ -19,8 +19,13 @@ module ssb_beam_port (
     logic [31:0] request_wdata;
     logic [31:0] sram_rdata;
     logic        acc_request;
+    logic        request_load;
+    logic        address_clock;
+    logic        access_done;
+    logic        read_clock;
 
     assign acc_request = acc_read | acc_write;
+    assign request_load = acc_request | cor_read;
 
     // Register the request, accumulator first
     always_ff @(posedge clk or negedge rst_n) begin
@@ -28,15 +33,23 @@ module ssb_beam_port (
             request_enable <= 1'b0;
             request_write <= 1'b0;
         end else begin
-            request_enable <= acc_request | cor_read;
+            request_enable <= request_load;
             request_write <= acc_write;
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Load the address on each request
+    ssb_clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (request_load),
+        .test_enable (scan_en),
+        .gated_clk   (address_clock)
+    );
+
+    always_ff @(posedge address_clock) begin
         if (acc_request) begin
             request_addr <= acc_addr;
-        end else if (cor_read) begin
+        end else begin
             request_addr <= cor_addr;
         end
     end
@@ -56,8 +69,22 @@ module ssb_beam_port (
         .rdata   (sram_rdata)
     );
 
-    // Capture read data straight from the macro pins
+    // Capture read data straight from the macro pins. The macro holds its
+    // output between accesses, so the capture is clocked only in the cycle
+    // after an access. The flag has no reset, so that the word of an access
+    // cut short by a core reset is still captured.
     always_ff @(posedge clk) begin
+        access_done <= request_enable;
+    end
+
+    ssb_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (access_done),
+        .test_enable (scan_en),
+        .gated_clk   (read_clock)
+    );
+
+    always_ff @(posedge read_clock) begin
         rdata <= sram_rdata;
     end
 

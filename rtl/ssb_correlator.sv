@@ -6,6 +6,7 @@ module ssb_correlator #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic               test_enable,
   input  logic               reg_req,
   input  logic               reg_write,
   input  logic [7:0]         reg_addr,
@@ -145,6 +146,22 @@ module ssb_correlator #(
   logic        dft_4;
   logic        dft_5;
 
+  logic        dft_start;
+  logic        stage_last;
+
+  logic        register_clk;
+  logic        register_enable;
+  logic        event_clk;
+  logic        event_enable;
+  logic        slot_clk;
+  logic        slot_enable;
+  logic        write_clk;
+  logic        write_enable;
+  logic        tag_clk;
+  logic        tag_enable;
+  logic        reference_clk;
+  logic        reference_enable;
+
   // Grant register accesses
   assign idle = (state == IDLE) && !load_open;
   assign grant_open = reg_req && reg_write && (reg_addr == 8'h80) && (state == IDLE);
@@ -171,7 +188,17 @@ module ssb_correlator #(
   // Registers take only the low bits of the payload word
   assign unused_wdata = ^reg_wdata[31:10];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the registers written by commands
+  assign register_enable = reg_req && reg_write;
+
+  ssb_clock_gate u_register_gate (
+    .clk        (clk),
+    .enable     (register_enable),
+    .test_enable(test_enable),
+    .gated_clk  (register_clk)
+  );
+
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       // +10 keeps every bin of a settled buffer within the store for a full-scale 5-bit reference
       shift_adjust <= 6'd10;
@@ -187,7 +214,7 @@ module ssb_correlator #(
   end
 
   // Open and close reference loads
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_open <= 1'b0;
       reference_loaded <= 1'b0;
@@ -201,11 +228,26 @@ module ssb_correlator #(
   end
 
   // Count refused passes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       refused_count <= '0;
     end else if (grant_detect && !reference_loaded && (refused_count != 16'hffff)) begin
       refused_count <= refused_count + 16'd1;
+    end
+  end
+
+  // Take the pass mask with the detect command
+  always_ff @(posedge register_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask <= '0;
+      refused <= 1'b0;
+      pass_mask <= '0;
+      pass_refused <= 1'b0;
+    end else if (grant_detect) begin
+      mask <= reg_wdata[7:0];
+      refused <= !reference_loaded;
+      pass_mask <= reg_wdata[7:0];
+      pass_refused <= !reference_loaded;
     end
   end
 
@@ -217,15 +259,11 @@ module ssb_correlator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      mask <= '0;
-      refused <= 1'b0;
       beam <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (grant_detect) begin
-            mask <= reg_wdata[7:0];
-            refused <= !reference_loaded;
             beam <= '0;
             if (reference_loaded) begin
               state <= BEAM;
@@ -305,28 +343,36 @@ module ssb_correlator #(
       snapshot_request <= 1'b0;
       pass_start <= 1'b0;
       beam_start <= 1'b0;
-      beam_index <= '0;
-      beam_valid <= 1'b0;
-      beam_count <= '0;
       pass_end <= 1'b0;
-      pass_mask <= '0;
-      pass_refused <= 1'b0;
       lane_enable <= 1'b0;
     end else begin
       snapshot_request <= grant_detect && reference_loaded;
       pass_start <= grant_detect;
       beam_start <= start_valid_beam || start_empty_beam;
-      if (start_valid_beam || start_empty_beam) begin
-        beam_index <= beam;
-        beam_valid <= valid_flags[beam];
-        beam_count <= ssb_count[8*beam+:8];
-      end
       pass_end <= (state == FINISH) && measure_idle;
-      if (grant_detect) begin
-        pass_mask <= reg_wdata[7:0];
-        pass_refused <= !reference_loaded;
-      end
       lane_enable <= (state != IDLE) && !refused;
+    end
+  end
+
+  // Gate the beam report outside the beam state
+  assign event_enable = (state == BEAM);
+
+  ssb_clock_gate u_event_gate (
+    .clk        (clk),
+    .enable     (event_enable),
+    .test_enable(test_enable),
+    .gated_clk  (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_index <= '0;
+      beam_valid <= 1'b0;
+      beam_count <= '0;
+    end else if (start_valid_beam || start_empty_beam) begin
+      beam_index <= beam;
+      beam_valid <= valid_flags[beam];
+      beam_count <= ssb_count[8*beam+:8];
     end
   end
 
@@ -354,9 +400,45 @@ module ssb_correlator #(
   end
 
   // Issue one slot a cycle: a sample read, a reference read, or both
+  assign dft_start = (state == TAU) && tau_ready && search_idle;
+  assign stage_last = advance && slot_last && group_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_active <= 1'b0;
+      ref_enable <= 1'b0;
+      ref_write_request <= 1'b0;
+    end else if (state == IDLE) begin
+      slot_active <= 1'b0;
+      ref_enable <= ref_write;
+      ref_write_request <= ref_write;
+    end else if (start_valid_beam) begin
+      slot_active <= 1'b1;
+      ref_enable <= 1'b1;
+      ref_write_request <= 1'b0;
+    end else if (dft_start) begin
+      slot_active <= 1'b1;
+      ref_enable <= 1'b0;
+    end else if (stage_last) begin
+      slot_active <= 1'b0;
+      ref_enable <= 1'b0;
+    end
+  end
+
+  // Gate the slot counters while no slot runs and no load writes
+  assign slot_enable = ref_write || slot_active || (state == BEAM) || (state == TAU);
+
+  ssb_clock_gate u_slot_gate (
+    .clk        (clk),
+    .enable     (slot_enable),
+    .test_enable(test_enable),
+    .gated_clk  (slot_clk)
+  );
+
+  // Idle cycles skip the load address unless a load writes. The array only
+  // sees the index while ref_enable is set, which follows ref_write.
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       slot_sample <= 1'b0;
       slot_preload <= 1'b0;
       slot_dft <= 1'b0;
@@ -367,17 +449,11 @@ module ssb_correlator #(
       sequence_base <= '0;
       bin_base <= '0;
       cor_read <= '0;
-      ref_enable <= 1'b0;
-      ref_write_request <= 1'b0;
     end else if (state == IDLE) begin
-      slot_active <= 1'b0;
       slot_index <= ref_addr;
-      ref_enable <= ref_write;
-      ref_write_request <= ref_write;
     end else if (start_valid_beam) begin
       // Read taps 254 and 255 ahead of the first group, since lanes with a
       // reference delay of one or two cycles start on them
-      slot_active <= 1'b1;
       slot_sample <= 1'b0;
       slot_preload <= 1'b1;
       slot_dft <= 1'b0;
@@ -385,10 +461,7 @@ module ssb_correlator #(
       group <= '0;
       lag_base <= '0;
       sequence_base <= '0;
-      ref_enable <= 1'b1;
-      ref_write_request <= 1'b0;
-    end else if ((state == TAU) && tau_ready && search_idle) begin
-      slot_active <= 1'b1;
+    end else if (dft_start) begin
       slot_sample <= 1'b1;
       slot_dft <= 1'b1;
       slot_index <= '0;
@@ -396,7 +469,6 @@ module ssb_correlator #(
       group <= '0;
       bin_base <= FIRST_BIN;
       cor_read <= 8'd1 << beam;
-      ref_enable <= 1'b0;
     end else if (advance) begin
       if (slot_preload) begin
         slot_index <= slot_index + 8'd1;
@@ -419,10 +491,8 @@ module ssb_correlator #(
           sequence_base <= sequence_next;
         end
       end else begin
-        slot_active <= 1'b0;
         slot_sample <= 1'b0;
         cor_read <= '0;
-        ref_enable <= 1'b0;
       end
     end
   end
@@ -430,7 +500,16 @@ module ssb_correlator #(
   assign cor_addr = {slot_dft, slot_address};
 
   // Reference SRAM, written by loads and read by PSS slots
-  always_ff @(posedge clk) begin
+  assign write_enable = ref_write || ref_write_request;
+
+  ssb_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write_enable),
+    .test_enable(test_enable),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     ref_write_data <= ref_wdata;
   end
 
@@ -449,26 +528,12 @@ module ssb_correlator #(
     if (!rst_n) begin
       step_1 <= 1'b0;
       shift_1 <= 1'b0;
-      first_1 <= 1'b0;
-      last_1 <= 1'b0;
       dft_1 <= 1'b0;
-      sequence_1 <= '0;
-      bin_1 <= '0;
-      beam_1 <= '0;
       step_2 <= 1'b0;
       shift_2 <= 1'b0;
-      first_2 <= 1'b0;
-      last_2 <= 1'b0;
       dft_2 <= 1'b0;
-      sequence_2 <= '0;
-      bin_2 <= '0;
-      beam_2 <= '0;
       lane_step <= 1'b0;
-      lane_first <= 1'b0;
-      lane_last <= 1'b0;
       lane_dft <= 1'b0;
-      lane_bin_base <= '0;
-      beam_3 <= '0;
       done_4 <= 1'b0;
       dft_4 <= 1'b0;
       done_5 <= 1'b0;
@@ -478,26 +543,12 @@ module ssb_correlator #(
     end else begin
       step_1 <= advance && slot_sample;
       shift_1 <= advance && !slot_dft;
-      first_1 <= (slot_index == 8'd0) && !slot_preload;
-      last_1 <= slot_last;
       dft_1 <= slot_dft;
-      sequence_1 <= sequence_base;
-      bin_1 <= bin_base;
-      beam_1 <= beam;
       step_2 <= step_1;
       shift_2 <= shift_1;
-      first_2 <= first_1;
-      last_2 <= last_1;
       dft_2 <= dft_1;
-      sequence_2 <= sequence_1;
-      bin_2 <= bin_1;
-      beam_2 <= beam_1;
       lane_step <= step_2;
-      lane_first <= first_2;
-      lane_last <= last_2;
       lane_dft <= dft_2;
-      lane_bin_base <= bin_2;
-      beam_3 <= beam_2;
       done_4 <= lane_step && lane_last;
       dft_4 <= lane_dft;
       done_5 <= done_4;
@@ -507,10 +558,65 @@ module ssb_correlator #(
     end
   end
 
+  // Gate the tags and the sample between sample slots. The lanes use them
+  // only alongside lane_step, so they may hold stale values in between.
+  assign tag_enable = slot_sample || step_1 || step_2 || lane_step;
+
+  ssb_clock_gate u_tag_gate (
+    .clk        (clk),
+    .enable     (tag_enable),
+    .test_enable(test_enable),
+    .gated_clk  (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_1 <= 1'b0;
+      last_1 <= 1'b0;
+      sequence_1 <= '0;
+      bin_1 <= '0;
+      beam_1 <= '0;
+      first_2 <= 1'b0;
+      last_2 <= 1'b0;
+      sequence_2 <= '0;
+      bin_2 <= '0;
+      beam_2 <= '0;
+      lane_first <= 1'b0;
+      lane_last <= 1'b0;
+      lane_bin_base <= '0;
+      beam_3 <= '0;
+    end else begin
+      first_1 <= (slot_index == 8'd0) && !slot_preload;
+      last_1 <= slot_last;
+      sequence_1 <= sequence_base;
+      bin_1 <= bin_base;
+      beam_1 <= beam;
+      first_2 <= first_1;
+      last_2 <= last_1;
+      sequence_2 <= sequence_1;
+      bin_2 <= bin_1;
+      beam_2 <= beam_1;
+      lane_first <= first_2;
+      lane_last <= last_2;
+      lane_bin_base <= bin_2;
+      beam_3 <= beam_2;
+    end
+  end
+
   // Capture the reference word and keep the two before it
   assign unused_rdata = ^ref_rdata[31:30];
 
-  always_ff @(posedge clk) begin
+  // Gate the reference path outside PSS slots
+  assign reference_enable = shift_1 || shift_2;
+
+  ssb_clock_gate u_reference_gate (
+    .clk        (clk),
+    .enable     (reference_enable),
+    .test_enable(test_enable),
+    .gated_clk  (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk) begin
     ref_word <= ref_rdata[29:0];
     if (shift_2) begin
       ref_delay_1 <= ref_word;
@@ -546,7 +652,7 @@ module ssb_correlator #(
       endcase
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge reference_clk) begin
       case (sequence_index)
         2'd0: lane_reference[10*l+:10] <= delayed_word[9:0];
         2'd1: lane_reference[10*l+:10] <= delayed_word[19:10];
@@ -556,7 +662,7 @@ module ssb_correlator #(
   end
 
   // Select the beam's read word for the lanes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tag_clk) begin
     lane_sample <= beam_rdata[32*beam_3+:32];
   end
 

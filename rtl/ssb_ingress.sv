@@ -8,6 +8,7 @@ module ssb_ingress (
   input  logic        rst_n,
   input  logic        core_rst_raw_n,
   input  logic        test_mode,
+  input  logic        test_enable,
   input  logic [11:0] sample_i,
   input  logic [11:0] sample_q,
   input  logic        sample_valid,
@@ -60,6 +61,7 @@ module ssb_ingress (
   logic [3:0]  read_bin_next;
   logic        empty;
   logic        load;
+  logic        word_clock;
   logic [24:0] head;
   logic [15:0] drop_gray_core;
 
@@ -213,21 +215,36 @@ module ssb_ingress (
 
   always_ff @(posedge clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      read_bin   <= 4'd0;
-      read_gray  <= 4'd0;
       word_valid <= 1'b0;
-      word_gap   <= 1'b0;
-      word_i     <= 12'd0;
-      word_q     <= 12'd0;
     end else if (load) begin
-      read_bin   <= read_bin_next;
-      read_gray  <= read_bin_next ^ (read_bin_next >> 1);
       word_valid <= 1'b1;
-      word_gap   <= head[24];
-      word_i     <= head[23:12];
-      word_q     <= head[11:0];
     end else if (pop) begin
       word_valid <= 1'b0;
+    end
+  end
+
+  // Open the word gate whenever the FIFO holds a word, to keep the consumer's
+  // pop out of the enable
+  ssb_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (~empty),
+    .test_enable(test_enable),
+    .gated_clk  (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_bin  <= 4'd0;
+      read_gray <= 4'd0;
+      word_gap  <= 1'b0;
+      word_i    <= 12'd0;
+      word_q    <= 12'd0;
+    end else if (load) begin
+      read_bin  <= read_bin_next;
+      read_gray <= read_bin_next ^ (read_bin_next >> 1);
+      word_gap  <= head[24];
+      word_i    <= head[23:12];
+      word_q    <= head[11:0];
     end
   end
 

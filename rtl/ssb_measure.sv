@@ -5,6 +5,7 @@ module ssb_measure #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               pass_start,
   input  logic               beam_start,
   input  logic [2:0]         beam_index,
@@ -152,6 +153,29 @@ module ssb_measure #(
   logic                 out_last_end;
   logic [9:0]           pci;
 
+  logic                 pipe_enable;
+  logic                 pipe_clock;
+  logic                 read_clock;
+  logic                 item_clock;
+  logic                 square_clock;
+  logic                 power_clock;
+  logic                 beam_clock;
+  logic                 pair_enable;
+  logic                 pair_clock;
+  logic                 noise_enable;
+  logic                 noise_clock;
+  logic                 log_enable;
+  logic                 log_clock;
+  logic                 held_enable;
+  logic                 held_clock;
+  logic                 group_enable;
+  logic                 group_clock;
+  logic                 bin_enable;
+  logic                 bin_clock;
+  logic                 record_enable;
+  logic                 record_clock;
+  logic                 result_clock;
+
   // Normalize in two steps for L2(v) = 16 e + f, e the leading one and f the next 4 bits
   function automatic logic [16:0] log2_coarse(input logic [39:0] value);
     logic [63:0] normal;
@@ -201,8 +225,19 @@ module ssb_measure #(
     end
   end
 
+  // Clock the read and valid stages only while a group is in flight. Every data and component bit on them
+  // then holds while its valid bit is low, since nothing reads it then.
+  assign pipe_enable = group_done || reading || item_valid || magnitude_valid || square_valid || power_valid;
+
+  ssb_clock_gate u_pipe_gate (
+    .clk        (clk),
+    .enable     (pipe_enable),
+    .test_enable(test_enable),
+    .gated_clk  (pipe_clock)
+  );
+
   // Read the lane results of a finished group, one component a cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clock or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
       read_lane <= '0;
@@ -228,14 +263,22 @@ module ssb_measure #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the read word
+  ssb_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (reading),
+    .test_enable(test_enable),
+    .gated_clk  (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     item_value <= read_im ? lane_result_im[32*read_lane+:32] : lane_result_re[32*read_lane+:32];
   end
 
   // Scale and square a PSS component
   assign scaled = item_value[31:14];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clock or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_valid <= 1'b0;
       magnitude_im <= 1'b0;
@@ -251,41 +294,52 @@ module ssb_measure #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate each stage by the valid bit of its operands
+  ssb_clock_gate u_item_gate (
+    .clk        (clk),
+    .enable     (item_valid),
+    .test_enable(test_enable),
+    .gated_clk  (item_clock)
+  );
+
+  ssb_clock_gate u_square_gate (
+    .clk        (clk),
+    .enable     (magnitude_valid),
+    .test_enable(test_enable),
+    .gated_clk  (square_clock)
+  );
+
+  ssb_clock_gate u_power_gate (
+    .clk        (clk),
+    .enable     (square_valid),
+    .test_enable(test_enable),
+    .gated_clk  (power_clock)
+  );
+
+  always_ff @(posedge item_clock) begin
     magnitude <= 15'(scaled[17] ? -scaled : scaled);
+  end
+
+  always_ff @(posedge square_clock) begin
     square <= square_of(magnitude);
+  end
+
+  always_ff @(posedge power_clock) begin
     if (square_valid && !square_im) begin
       square_re <= square;
     end
     power <= 32'(square_re) + 32'(square);
   end
 
-  // Find the PSS peak and sum the powers of all pairs
+  // Track the beam in work
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beam_active <= 1'b0;
-      working_index <= '0;
-      working_count <= '0;
       working_overlap <= 1'b0;
-      pair_count <= '0;
-      pair_lag <= '0;
-      pair_sequence <= '0;
-      peak_power <= '0;
-      peak_lag <= '0;
-      peak_sequence <= '0;
       noise_add_valid <= 1'b0;
-      noise_add <= '0;
     end else if (beam_start && beam_valid) begin
       beam_active <= 1'b1;
-      working_index <= beam_index;
-      working_count <= beam_count;
       working_overlap <= 1'b0;
-      pair_count <= '0;
-      pair_lag <= '0;
-      pair_sequence <= '0;
-      peak_power <= '0;
-      peak_lag <= '0;
-      peak_sequence <= '0;
       noise_add_valid <= 1'b0;
     end else begin
       if (beam_active && acc_write[working_index]) begin
@@ -294,6 +348,55 @@ module ssb_measure #(
       if (dft_last_group) begin
         beam_active <= 1'b0;
       end
+      noise_add_valid <= power_valid && (pair_count != PAIRS);
+    end
+  end
+
+  // Hold the beam index and count
+  ssb_clock_gate u_beam_gate (
+    .clk        (clk),
+    .enable     (beam_start),
+    .test_enable(test_enable),
+    .gated_clk  (beam_clock)
+  );
+
+  always_ff @(posedge beam_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      working_index <= '0;
+      working_count <= '0;
+    end else if (beam_start && beam_valid) begin
+      working_index <= beam_index;
+      working_count <= beam_count;
+    end
+  end
+
+  // Find the PSS peak and sum the powers of all pairs
+  assign pair_enable = power_valid || beam_start;
+
+  ssb_clock_gate u_pair_gate (
+    .clk        (clk),
+    .enable     (pair_enable),
+    .test_enable(test_enable),
+    .gated_clk  (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_count <= '0;
+      pair_lag <= '0;
+      pair_sequence <= '0;
+      peak_power <= '0;
+      peak_lag <= '0;
+      peak_sequence <= '0;
+      noise_add <= '0;
+    end else if (beam_start && beam_valid) begin
+      pair_count <= '0;
+      pair_lag <= '0;
+      pair_sequence <= '0;
+      peak_power <= '0;
+      peak_lag <= '0;
+      peak_sequence <= '0;
+    end else begin
       if (power_valid && (pair_count != PAIRS)) begin
         pair_count <= pair_count + 8'd1;
         if (pair_sequence == 2'd2) begin
@@ -308,7 +411,6 @@ module ssb_measure #(
           peak_sequence <= pair_sequence;
         end
       end
-      noise_add_valid <= power_valid && (pair_count != PAIRS);
       noise_add <= is_peak ? peak_power : power;
     end
   end
@@ -319,17 +421,33 @@ module ssb_measure #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       noise_carry_valid <= 1'b0;
+    end else if (beam_start && beam_valid) begin
+      noise_carry_valid <= 1'b0;
+    end else begin
+      noise_carry_valid <= noise_add_valid;
+    end
+  end
+
+  assign noise_enable = noise_add_valid || noise_carry_valid || beam_start;
+
+  ssb_clock_gate u_noise_gate (
+    .clk        (clk),
+    .enable     (noise_enable),
+    .test_enable(test_enable),
+    .gated_clk  (noise_clock)
+  );
+
+  always_ff @(posedge noise_clock or negedge rst_n) begin
+    if (!rst_n) begin
       noise_carry <= 1'b0;
       noise_add_high <= '0;
       noise_low <= '0;
       noise_high <= '0;
     end else if (beam_start && beam_valid) begin
-      noise_carry_valid <= 1'b0;
       noise_carry <= 1'b0;
       noise_low <= '0;
       noise_high <= '0;
     end else begin
-      noise_carry_valid <= noise_add_valid;
       if (noise_add_valid) begin
         {noise_carry, noise_low} <= 21'(noise_low) + 21'(noise_add[19:0]);
         noise_add_high <= noise_add[31:20];
@@ -364,7 +482,18 @@ module ssb_measure #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the logarithm only in the two cycles before a state or the record build reads it
+  assign log_enable = (search_done && result_pending) || metric_logging || (final_state == FINAL_WAIT) ||
+                      (final_state == FINAL_PEAK) || (final_state == FINAL_RSRP);
+
+  ssb_clock_gate u_log_gate (
+    .clk        (clk),
+    .enable     (log_enable),
+    .test_enable(test_enable),
+    .gated_clk  (log_clock)
+  );
+
+  always_ff @(posedge log_clock) begin
     log_coarse <= log2_coarse(log_input);
     log_register <= log2_fine(log_coarse);
   end
@@ -373,14 +502,6 @@ module ssb_measure #(
     if (!rst_n) begin
       final_state <= FINAL_IDLE;
       tau_valid <= 1'b0;
-      tau <= '0;
-      held_index <= '0;
-      held_count <= '0;
-      held_nid2 <= '0;
-      held_rsrp <= '0;
-      held_sinr <= '0;
-      held_detected <= 1'b0;
-      held_shift <= '0;
     end else begin
       tau_valid <= 1'b0;
       case (final_state)
@@ -399,20 +520,12 @@ module ssb_measure #(
         end
         FINAL_RSRP: begin
           final_state <= FINAL_NOISE;
-          held_index <= working_index;
-          held_count <= working_count;
-          held_nid2 <= peak_sequence;
-          held_rsrp <= log_register;
-          held_shift <= shift_next;
-          tau <= peak_lag;
         end
         FINAL_NOISE: begin
           final_state <= FINAL_SINR;
-          held_sinr <= sinr_next;
         end
         FINAL_SINR: begin
           final_state <= FINAL_IDLE;
-          held_detected <= ($signed(held_sinr) >= $signed(threshold));
           tau_valid <= 1'b1;
         end
         default: begin
@@ -422,10 +535,53 @@ module ssb_measure #(
     end
   end
 
+  // Hold the measurements of the beam
+  assign held_enable = (final_state == FINAL_RSRP) || (final_state == FINAL_NOISE) || (final_state == FINAL_SINR);
+
+  ssb_clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (held_enable),
+    .test_enable(test_enable),
+    .gated_clk  (held_clock)
+  );
+
+  always_ff @(posedge held_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tau <= '0;
+      held_index <= '0;
+      held_count <= '0;
+      held_nid2 <= '0;
+      held_rsrp <= '0;
+      held_sinr <= '0;
+      held_detected <= 1'b0;
+      held_shift <= '0;
+    end else if (final_state == FINAL_RSRP) begin
+      held_index <= working_index;
+      held_count <= working_count;
+      held_nid2 <= peak_sequence;
+      held_rsrp <= log_register;
+      held_shift <= shift_next;
+      tau <= peak_lag;
+    end else if (final_state == FINAL_NOISE) begin
+      held_sinr <= sinr_next;
+    end else if (final_state == FINAL_SINR) begin
+      held_detected <= ($signed(held_sinr) >= $signed(threshold));
+    end
+  end
+
   // Count the DFT groups and close the beam's overlap window at the last one
   assign dft_last_group = group_done && group_dft && (dft_groups == DFT_GROUPS - 6'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign group_enable = group_done || (final_state == FINAL_SINR);
+
+  ssb_clock_gate u_group_gate (
+    .clk        (clk),
+    .enable     (group_enable),
+    .test_enable(test_enable),
+    .gated_clk  (group_clock)
+  );
+
+  always_ff @(posedge group_clock or negedge rst_n) begin
     if (!rst_n) begin
       dft_groups <= '0;
       held_overlap <= 1'b0;
@@ -457,22 +613,13 @@ module ssb_measure #(
       bin_valid <= 1'b0;
       bin_is_im <= 1'b0;
       bin_write <= 1'b0;
-      bin_count <= '0;
       search_start <= 1'b0;
       result_pending <= 1'b0;
     end else begin
       bin_valid <= item_valid && item_dft;
       bin_is_im <= item_im;
       bin_write <= bin_valid && bin_is_im && (bin_count != BINS);
-      search_start <= 1'b0;
-      if (final_state == FINAL_SINR) begin
-        bin_count <= '0;
-      end else if (bin_valid && bin_is_im && (bin_count != BINS)) begin
-        bin_count <= bin_count + 7'd1;
-        if (bin_count == BINS - 7'd1) begin
-          search_start <= 1'b1;
-        end
-      end
+      search_start <= (final_state != FINAL_SINR) && bin_valid && bin_is_im && (bin_count == BINS - 7'd1);
       if (dft_last_group) begin
         result_pending <= 1'b1;
       end else if (build_result) begin
@@ -481,8 +628,31 @@ module ssb_measure #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge item_clock) begin
     bin_value <= saturated;
+  end
+
+  // Count and pair the bins
+  assign bin_enable = bin_valid || (final_state == FINAL_SINR);
+
+  ssb_clock_gate u_bin_gate (
+    .clk        (clk),
+    .enable     (bin_enable),
+    .test_enable(test_enable),
+    .gated_clk  (bin_clock)
+  );
+
+  always_ff @(posedge bin_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_count <= '0;
+    end else if (final_state == FINAL_SINR) begin
+      bin_count <= '0;
+    end else if (bin_valid && bin_is_im && (bin_count != BINS)) begin
+      bin_count <= bin_count + 7'd1;
+    end
+  end
+
+  always_ff @(posedge bin_clock) begin
     if (bin_valid && !bin_is_im) begin
       bin_held_re <= bin_value;
     end
@@ -513,6 +683,24 @@ module ssb_measure #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_busy <= 1'b0;
+    end else if (build_result || build_empty || pass_end) begin
+      record_busy <= 1'b1;
+    end else if (load_word && word_last) begin
+      record_busy <= 1'b0;
+    end
+  end
+
+  assign record_enable = metric_ready || beam_start || pass_end;
+
+  ssb_clock_gate u_record_gate (
+    .clk        (clk),
+    .enable     (record_enable),
+    .test_enable(test_enable),
+    .gated_clk  (record_clock)
+  );
+
+  always_ff @(posedge record_clock or negedge rst_n) begin
+    if (!rst_n) begin
       record_end <= 1'b0;
       record_beam <= '0;
       record_word1 <= '0;
@@ -520,7 +708,6 @@ module ssb_measure #(
       record_word3 <= '0;
       record_timed <= 1'b0;
     end else if (build_result) begin
-      record_busy <= 1'b1;
       record_end <= 1'b0;
       record_beam <= held_index;
       record_word1 <= {5'd0, held_overlap, 1'b1, held_detected, 2'd0, tau, 4'd0, held_nid2, pci};
@@ -528,7 +715,6 @@ module ssb_measure #(
       record_word3 <= {held_count, 3'd0, held_shift, 6'd0, log_register};
       record_timed <= 1'b1;
     end else if (build_empty) begin
-      record_busy <= 1'b1;
       record_end <= 1'b0;
       record_beam <= beam_index;
       record_word1 <= '0;
@@ -536,12 +722,9 @@ module ssb_measure #(
       record_word3 <= {beam_count, 24'd0};
       record_timed <= 1'b0;
     end else if (pass_end) begin
-      record_busy <= 1'b1;
       record_end <= 1'b1;
       record_word1 <= {23'd0, pass_refused, pass_mask};
       record_timed <= 1'b0;
-    end else if (load_word && word_last) begin
-      record_busy <= 1'b0;
     end
   end
 
@@ -565,24 +748,38 @@ module ssb_measure #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word <= '0;
       result_valid <= 1'b0;
-      result_first <= 1'b0;
-      result_data <= '0;
       out_last_end <= 1'b0;
       pass_done <= 1'b0;
     end else begin
       pass_done <= result_valid && result_ready && out_last_end;
       if (load_word) begin
         result_valid <= 1'b1;
-        result_first <= (word == 3'd0);
-        result_data <= word_data;
         out_last_end <= record_end && word_last;
-        word <= word_last ? 3'd0 : word + 3'd1;
       end else if (result_ready) begin
         result_valid <= 1'b0;
         out_last_end <= 1'b0;
       end
+    end
+  end
+
+  // Clock the word register only while a record is out
+  ssb_clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (record_busy),
+    .test_enable(test_enable),
+    .gated_clk  (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+      result_first <= 1'b0;
+      result_data <= '0;
+    end else if (load_word) begin
+      result_first <= (word == 3'd0);
+      result_data <= word_data;
+      word <= word_last ? 3'd0 : word + 3'd1;
     end
   end
 

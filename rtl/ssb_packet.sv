@@ -10,6 +10,7 @@ module ssb_packet #(
   input  logic        rst_n,
   input  logic        core_rst_raw_n,
   input  logic        test_mode,
+  input  logic        test_enable,
   input  logic [31:0] pkt_in_data,
   input  logic        pkt_in_valid,
   input  logic        pkt_in_first,
@@ -102,17 +103,20 @@ module ssb_packet #(
   logic        in_toggle;
   logic [31:0] in_data;
   logic        in_first;
+  logic        in_clock;
   logic        out_valid;
   logic        out_port_valid;
   logic        out_load;
   logic        out_toggle;
   logic [31:0] out_data;
   logic        out_first;
+  logic        out_clock;
 
   // Input queue
   logic        in_seen;
   logic        in_push;
   logic [32:0] input_queue [4];
+  logic [3:0]  input_load;
   logic [1:0]  input_write;
   logic [1:0]  input_read;
   logic [2:0]  input_count;
@@ -148,6 +152,10 @@ module ssb_packet #(
   logic [15:0]   error_count;
   logic          error_seen;
   logic          status_take;
+  logic          request_step;
+  logic          request_clock;
+  logic          reference_step;
+  logic          reference_clock;
 
   // Replies
   logic        reply_busy;
@@ -158,6 +166,9 @@ module ssb_packet #(
   logic [1:0]  reply_index;
   logic        reply_last;
   logic [31:0] reply_word;
+  logic        read_reply;
+  logic        reply_step;
+  logic        reply_clock;
 
   // Transmit queue
   owner_t      owner;
@@ -168,6 +179,7 @@ module ssb_packet #(
   logic        tx_push;
   logic [32:0] tx_word;
   logic [32:0] tx_queue [4];
+  logic [3:0]  tx_load;
   logic [1:0]  tx_write;
   logic [1:0]  tx_read;
   logic [2:0]  tx_count;
@@ -237,11 +249,16 @@ module ssb_packet #(
     end
   end
 
-  always_ff @(posedge pkt_clk) begin
-    if (in_take) begin
-      in_data  <= pkt_in_data;
-      in_first <= pkt_in_first;
-    end
+  ssb_clock_gate u_in_gate (
+    .clk        (pkt_clk),
+    .enable     (in_take),
+    .test_enable(test_enable),
+    .gated_clk  (in_clock)
+  );
+
+  always_ff @(posedge in_clock) begin
+    in_data  <= pkt_in_data;
+    in_first <= pkt_in_first;
   end
 
   // Drive the port's ready from a copy that either reset pin clears at once
@@ -262,15 +279,28 @@ module ssb_packet #(
     if (!pkt_side_rst_n) begin
       out_valid  <= 1'b0;
       out_toggle <= 1'b0;
-      out_data   <= 32'd0;
-      out_first  <= 1'b0;
     end else if (out_load) begin
       out_valid  <= 1'b1;
       out_toggle <= ~out_toggle;
-      out_data   <= next_word[31:0];
-      out_first  <= next_word[32];
     end else if (pkt_out_ready) begin
       out_valid <= 1'b0;
+    end
+  end
+
+  ssb_clock_gate u_out_gate (
+    .clk        (pkt_clk),
+    .enable     (out_load),
+    .test_enable(test_enable),
+    .gated_clk  (out_clock)
+  );
+
+  always_ff @(posedge out_clock or negedge pkt_side_rst_n) begin
+    if (!pkt_side_rst_n) begin
+      out_data  <= 32'd0;
+      out_first <= 1'b0;
+    end else begin
+      out_data  <= next_word[31:0];
+      out_first <= next_word[32];
     end
   end
 
@@ -301,10 +331,24 @@ module ssb_packet #(
   end
 
   // Input queue
-  always_ff @(posedge clk) begin
-    if (in_push) begin
-      input_queue[input_write] <= {in_first, in_data};
+  for (genvar n = 0; n < 4; n++) begin : u_input_entry
+    logic        entry_clock;
+    logic [32:0] entry;
+
+    assign input_load[n] = in_push & (input_write == 2'(n));
+
+    ssb_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (input_load[n]),
+      .test_enable(test_enable),
+      .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= {in_first, in_data};
     end
+
+    assign input_queue[n] = entry;
   end
 
   assign input_count_next = input_count + {2'd0, in_push} - {2'd0, input_pop};
@@ -403,62 +447,53 @@ module ssb_packet #(
     endcase
   end
 
-  // Parse packets and drive the register bus
+  // Open the request gate for every step that can write the request fields
+  // or the error count. Header decode stays out of the enable.
+  assign request_step = ((parse_state == PARSE_IDLE) & (load_open | (head_valid & head_first)))
+                      | ((parse_state == PARSE_PAYLOAD) & head_valid)
+                      | ((parse_state == PARSE_REFERENCE) & head_valid & head_first)
+                      | (parse_state == PARSE_CLOSE);
+
+  ssb_clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (request_step),
+    .test_enable(test_enable),
+    .gated_clk  (request_clock)
+  );
+
+  // Open the reference gate for reference words and the load's open request
+  assign reference_step = ((parse_state == PARSE_REFERENCE) & head_valid & ~head_first)
+                        | ((parse_state == PARSE_REQUEST) & (request_kind == REQUEST_OPEN));
+
+  ssb_clock_gate u_reference_gate (
+    .clk        (clk),
+    .enable     (reference_step),
+    .test_enable(test_enable),
+    .gated_clk  (reference_clock)
+  );
+
+  // Step the parser and the register requests
   always_ff @(posedge clk or negedge core_side_rst_n) begin
     if (!core_side_rst_n) begin
-      parse_state     <= PARSE_IDLE;
-      request_kind    <= REQUEST_WRITE;
-      request_unit    <= 2'd0;
-      reg_req         <= 3'd0;
-      reg_write       <= 1'b0;
-      reg_addr        <= 8'd0;
-      reg_wdata       <= 32'd0;
-      ref_write       <= 1'b0;
-      ref_addr        <= 8'd0;
-      ref_wdata       <= 32'd0;
-      reference_index <= 8'd0;
+      parse_state <= PARSE_IDLE;
+      reg_req     <= 3'd0;
+      ref_write   <= 1'b0;
     end else begin
       ref_write <= 1'b0;
       case (parse_state)
         PARSE_IDLE: begin
           if (load_open) begin
-            // Close a load that a pkt reset left open
-            request_kind <= REQUEST_CLOSE;
-            request_unit <= 2'd2;
-            reg_req      <= 3'b100;
-            reg_write    <= 1'b1;
-            reg_addr     <= ADDRESS_LOAD_CLOSE;
-            reg_wdata    <= 32'd0;
-            parse_state  <= PARSE_REQUEST;
+            reg_req     <= 3'b100;
+            parse_state <= PARSE_REQUEST;
           end else if (head_valid && head_first && !header_error && !reply_busy) begin
-            request_unit <= head_unit[1:0];
-            reg_addr     <= head_address;
             if (header_write) begin
-              request_kind <= REQUEST_WRITE;
-              reg_write    <= 1'b1;
-              parse_state  <= PARSE_PAYLOAD;
+              parse_state <= PARSE_PAYLOAD;
             end else if (header_read) begin
-              request_kind <= REQUEST_READ;
-              reg_req      <= 3'b001 << head_unit[1:0];
-              reg_write    <= 1'b0;
-              reg_wdata    <= 32'd0;
-              parse_state  <= PARSE_REQUEST;
-            end else if (header_reference) begin
-              request_kind <= REQUEST_OPEN;
-              request_unit <= 2'd2;
-              reg_req      <= 3'b100;
-              reg_write    <= 1'b1;
-              reg_addr     <= ADDRESS_LOAD_OPEN;
-              reg_wdata    <= 32'd0;
-              parse_state  <= PARSE_REQUEST;
-            end else if (header_detect) begin
-              request_kind <= REQUEST_DETECT;
-              request_unit <= 2'd2;
-              reg_req      <= 3'b100;
-              reg_write    <= 1'b1;
-              reg_addr     <= ADDRESS_DETECT;
-              reg_wdata    <= {24'd0, head_address};
-              parse_state  <= PARSE_REQUEST;
+              reg_req     <= 3'b001 << head_unit[1:0];
+              parse_state <= PARSE_REQUEST;
+            end else if (header_reference || header_detect) begin
+              reg_req     <= 3'b100;
+              parse_state <= PARSE_REQUEST;
             end
           end
         end
@@ -468,7 +503,6 @@ module ssb_packet #(
               parse_state <= PARSE_IDLE;
             end else begin
               reg_req     <= 3'b001 << request_unit;
-              reg_wdata   <= head_data;
               parse_state <= PARSE_REQUEST;
             end
           end
@@ -478,8 +512,7 @@ module ssb_packet #(
             reg_req <= 3'd0;
             case (request_kind)
               REQUEST_OPEN: begin
-                reference_index <= 8'd0;
-                parse_state     <= PARSE_REFERENCE;
+                parse_state <= PARSE_REFERENCE;
               end
               default: begin
                 parse_state <= PARSE_IDLE;
@@ -490,19 +523,10 @@ module ssb_packet #(
         PARSE_REFERENCE: begin
           if (head_valid) begin
             if (head_first) begin
-              // End an early header's load as abandoned
-              request_kind <= REQUEST_CLOSE;
-              request_unit <= 2'd2;
-              reg_req      <= 3'b100;
-              reg_write    <= 1'b1;
-              reg_addr     <= ADDRESS_LOAD_CLOSE;
-              reg_wdata    <= 32'd0;
-              parse_state  <= PARSE_REQUEST;
+              reg_req     <= 3'b100;
+              parse_state <= PARSE_REQUEST;
             end else begin
-              ref_write       <= 1'b1;
-              ref_addr        <= reference_index;
-              ref_wdata       <= head_data;
-              reference_index <= reference_index + 8'd1;
+              ref_write <= 1'b1;
               if (reference_index == 8'd255) begin
                 parse_state <= PARSE_CLOSE;
               end
@@ -510,19 +534,98 @@ module ssb_packet #(
           end
         end
         PARSE_CLOSE: begin
-          // Close a complete load one cycle after its last word
-          request_kind <= REQUEST_CLOSE;
-          request_unit <= 2'd2;
-          reg_req      <= 3'b100;
-          reg_write    <= 1'b1;
-          reg_addr     <= ADDRESS_LOAD_CLOSE;
-          reg_wdata    <= 32'd1;
-          parse_state  <= PARSE_REQUEST;
+          reg_req     <= 3'b100;
+          parse_state <= PARSE_REQUEST;
         end
         default: begin
           parse_state <= PARSE_IDLE;
         end
       endcase
+    end
+  end
+
+  // Load the request fields
+  always_ff @(posedge request_clock or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      request_kind <= REQUEST_WRITE;
+      request_unit <= 2'd0;
+      reg_write    <= 1'b0;
+      reg_addr     <= 8'd0;
+      reg_wdata    <= 32'd0;
+    end else begin
+      case (parse_state)
+        PARSE_IDLE: begin
+          if (load_open) begin
+            // Close a load that a pkt reset left open
+            request_kind <= REQUEST_CLOSE;
+            request_unit <= 2'd2;
+            reg_write    <= 1'b1;
+            reg_addr     <= ADDRESS_LOAD_CLOSE;
+            reg_wdata    <= 32'd0;
+          end else if (head_valid && head_first && !header_error && !reply_busy) begin
+            request_unit <= head_unit[1:0];
+            reg_addr     <= head_address;
+            if (header_write) begin
+              request_kind <= REQUEST_WRITE;
+              reg_write    <= 1'b1;
+            end else if (header_read) begin
+              request_kind <= REQUEST_READ;
+              reg_write    <= 1'b0;
+              reg_wdata    <= 32'd0;
+            end else if (header_reference) begin
+              request_kind <= REQUEST_OPEN;
+              request_unit <= 2'd2;
+              reg_write    <= 1'b1;
+              reg_addr     <= ADDRESS_LOAD_OPEN;
+              reg_wdata    <= 32'd0;
+            end else if (header_detect) begin
+              request_kind <= REQUEST_DETECT;
+              request_unit <= 2'd2;
+              reg_write    <= 1'b1;
+              reg_addr     <= ADDRESS_DETECT;
+              reg_wdata    <= {24'd0, head_address};
+            end
+          end
+        end
+        PARSE_PAYLOAD: begin
+          if (head_valid && !head_first) begin
+            reg_wdata <= head_data;
+          end
+        end
+        PARSE_REFERENCE: begin
+          if (head_valid && head_first) begin
+            // End an early header's load as abandoned
+            request_kind <= REQUEST_CLOSE;
+            request_unit <= 2'd2;
+            reg_write    <= 1'b1;
+            reg_addr     <= ADDRESS_LOAD_CLOSE;
+            reg_wdata    <= 32'd0;
+          end
+        end
+        PARSE_CLOSE: begin
+          // Close a complete load one cycle after its last word
+          request_kind <= REQUEST_CLOSE;
+          request_unit <= 2'd2;
+          reg_write    <= 1'b1;
+          reg_addr     <= ADDRESS_LOAD_CLOSE;
+          reg_wdata    <= 32'd1;
+        end
+      endcase
+    end
+  end
+
+  // Load the reference write and its index
+  always_ff @(posedge reference_clock or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      ref_addr        <= 8'd0;
+      ref_wdata       <= 32'd0;
+      reference_index <= 8'd0;
+    end else if (parse_state == PARSE_REQUEST && granted && request_kind == REQUEST_OPEN) begin
+      reference_index <= 8'd0;
+    end else if (parse_state == PARSE_REFERENCE && head_valid && !head_first) begin
+      ref_addr        <= reference_index;
+      ref_wdata       <= head_data;
+      reference_index <= reference_index + 8'd1;
     end
   end
 
@@ -539,7 +642,7 @@ module ssb_packet #(
   end
 
   // Count packet errors, saturating
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge request_clock or negedge rst_n) begin
     if (!rst_n) begin
       error_count <= 16'd0;
     end else if (error_seen && error_count != 16'hffff) begin
@@ -548,26 +651,45 @@ module ssb_packet #(
   end
 
   // Hold one reply until it is queued
+  assign read_reply = (parse_state == PARSE_REQUEST) && granted && (request_kind == REQUEST_READ);
+
   always_ff @(posedge clk or negedge core_side_rst_n) begin
     if (!core_side_rst_n) begin
-      reply_busy    <= 1'b0;
+      reply_busy <= 1'b0;
+    end else if (read_reply || status_take) begin
+      reply_busy <= 1'b1;
+    end else if (reply_push && reply_last) begin
+      reply_busy <= 1'b0;
+    end
+  end
+
+  // Open the reply gate while a read waits for its grant or a header is at
+  // the head, a superset of the status header
+  assign reply_step = ((parse_state == PARSE_REQUEST) & (request_kind == REQUEST_READ))
+                    | ((parse_state == PARSE_IDLE) & head_valid & head_first);
+
+  ssb_clock_gate u_reply_gate (
+    .clk        (clk),
+    .enable     (reply_step),
+    .test_enable(test_enable),
+    .gated_clk  (reply_clock)
+  );
+
+  always_ff @(posedge reply_clock or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
       reply_status  <= 1'b0;
       reply_unit    <= 2'd0;
       reply_address <= 8'd0;
       reply_data    <= 32'd0;
-    end else if (parse_state == PARSE_REQUEST && granted && request_kind == REQUEST_READ) begin
-      reply_busy    <= 1'b1;
+    end else if (read_reply) begin
       reply_status  <= 1'b0;
       reply_unit    <= request_unit;
       reply_address <= reg_addr;
       reply_data    <= read_data;
     end else if (status_take) begin
-      reply_busy    <= 1'b1;
       reply_status  <= 1'b1;
       reply_unit    <= 2'd0;
       reply_address <= 8'd0;
-    end else if (reply_push && reply_last) begin
-      reply_busy <= 1'b0;
     end
   end
 
@@ -636,10 +758,24 @@ module ssb_packet #(
   end
 
   // Transmit queue
-  always_ff @(posedge clk) begin
-    if (tx_push) begin
-      tx_queue[tx_write] <= tx_word;
+  for (genvar n = 0; n < 4; n++) begin : u_tx_entry
+    logic        entry_clock;
+    logic [32:0] entry;
+
+    assign tx_load[n] = tx_push & (tx_write == 2'(n));
+
+    ssb_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (tx_load[n]),
+      .test_enable(test_enable),
+      .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= tx_word;
     end
+
+    assign tx_queue[n] = entry;
   end
 
   assign tx_room = (tx_count != 3'd4);

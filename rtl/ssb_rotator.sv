@@ -276,7 +276,17 @@ module ssb_rotator (
     assign timeline_armed = armed;
     assign timing_lost = lost;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Open the index gate on any waiting word or register request, a superset of pop and the arm write
+    logic index_clock;
+
+    ssb_clock_gate u_index_gate (
+        .clk         (clk),
+        .enable      (word_valid | reg_req),
+        .test_enable (test_enable),
+        .gated_clk   (index_clock)
+    );
+
+    always_ff @(posedge index_clock or negedge rst_n) begin
         if (!rst_n) begin
             sample_index <= '0;
             armed <= 1'b1;
@@ -333,9 +343,30 @@ module ssb_rotator (
 
     assign start_selected = pss_start[scan_beam];
 
-    always_ff @(posedge clk) begin
+    // Hold the difference and the offset while they are not valid, since only valid ones are used
+    logic diff_clock;
+    logic offset_value_clock;
+
+    ssb_clock_gate u_diff_gate (
+        .clk         (clk),
+        .enable      (scan_run),
+        .test_enable (test_enable),
+        .gated_clk   (diff_clock)
+    );
+
+    always_ff @(posedge diff_clock) begin
         diff_beam <= scan_beam;
         diff_value <= {1'b0, sample_index} - {1'b0, start_selected};
+    end
+
+    ssb_clock_gate u_offset_value_gate (
+        .clk         (clk),
+        .enable      (diff_valid),
+        .test_enable (test_enable),
+        .gated_clk   (offset_value_clock)
+    );
+
+    always_ff @(posedge offset_value_clock) begin
         offset_beam <= diff_beam;
         offset_value <= diff_value[18] ? diff_value[17:0] + period_last + 18'd1 : diff_value[17:0];
     end
@@ -349,8 +380,18 @@ module ssb_rotator (
     assign is_end = sss_distance == 19'd255;
     assign window_word = in_pss ? {1'b0, offset_value[7:0]} : {1'b1, sss_distance[7:0]};
 
-    // Collect the result, lowest beam first
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Collect the result, lowest beam first. A scan starts only on a popped word or a register write, so the
+    // gate opens on any waiting word or register request.
+    logic lookahead_clock;
+
+    ssb_clock_gate u_lookahead_gate (
+        .clk         (clk),
+        .enable      (offset_valid | word_valid | reg_req),
+        .test_enable (test_enable),
+        .gated_clk   (lookahead_clock)
+    );
+
+    always_ff @(posedge lookahead_clock or negedge rst_n) begin
         if (!rst_n) begin
             lookahead_valid <= 1'b0;
             next_take <= 1'b0;
@@ -380,7 +421,7 @@ module ssb_rotator (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lookahead_clock) begin
         if (offset_valid & (in_pss | in_sss) & ~next_take) begin
             next_beam <= offset_beam;
             next_word <= window_word;
@@ -400,7 +441,17 @@ module ssb_rotator (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Open the sample gate on a waiting word while a beam takes it, a superset of the rotation start
+    logic sample_clock;
+
+    ssb_clock_gate u_sample_gate (
+        .clk         (clk),
+        .enable      (word_valid & next_take),
+        .test_enable (test_enable),
+        .gated_clk   (sample_clock)
+    );
+
+    always_ff @(posedge sample_clock) begin
         if (pop_sample & next_take) begin
             rotated_beam <= next_beam;
             rotated_word <= next_word;
@@ -523,10 +574,17 @@ module ssb_rotator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (loop_valid & loop_change) begin
-            hold_delta <= loop_delta;
-        end
+    logic hold_clock;
+
+    ssb_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (loop_valid & loop_change),
+        .test_enable (test_enable),
+        .gated_clk   (hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+        hold_delta <= loop_delta;
     end
 
     // Capture the sample and its beam's phase
@@ -542,7 +600,7 @@ module ssb_rotator (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sample_clock) begin
         if (rotate_start) begin
             sample_i <= word_i;
             sample_q <= word_q;
@@ -818,12 +876,21 @@ module ssb_rotator (
 
     // Load the table entries for the rotation, then the stored word for the correlation. The accumulator's
     // correlation products use this multiplier in the second half of the sample, when the rotation is done.
-    always_ff @(posedge clk) begin
+    logic multiplicand_clock;
+
+    ssb_clock_gate u_multiplicand_gate (
+        .clk         (clk),
+        .enable      (rotate_step[1] | rotate_step[3] | rotate_step[6] | rotate_step[7] | rotate_step[9]),
+        .test_enable (test_enable),
+        .gated_clk   (multiplicand_clock)
+    );
+
+    always_ff @(posedge multiplicand_clock) begin
         if (rotate_step[1] | rotate_step[3]) begin
             multiplicand <= {1'b0, table_value};
         end else if (rotate_step[6] | rotate_step[9]) begin
             multiplicand <= {stored_i[11], stored_i};
-        end else if (rotate_step[7]) begin
+        end else begin
             multiplicand <= {stored_q[11], stored_q};
         end
     end
@@ -866,18 +933,32 @@ module ssb_rotator (
 
     assign operand_next = operand_negate ? -operand_base : operand_base;
 
-    always_ff @(posedge clk) begin
-        if ((|rotate_step[4:1]) | (|rotate_step[9:6])) begin
-            operand <= operand_next;
-        end
+    logic operand_clock;
+
+    ssb_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      ((|rotate_step[4:1]) | (|rotate_step[9:6])),
+        .test_enable (test_enable),
+        .gated_clk   (operand_clock)
+    );
+
+    always_ff @(posedge operand_clock) begin
+        operand <= operand_next;
     end
 
     // Multiply in two halves and register the halves before adding
-    always_ff @(posedge clk) begin
-        if ((|rotate_step[5:2]) | (|rotate_step[10:7])) begin
-            partial_low <= operand * $signed({1'b0, multiplicand[5:0]});
-            partial_high <= operand * $signed(multiplicand[12:6]);
-        end
+    logic partial_clock;
+
+    ssb_clock_gate u_partial_gate (
+        .clk         (clk),
+        .enable      ((|rotate_step[5:2]) | (|rotate_step[10:7])),
+        .test_enable (test_enable),
+        .gated_clk   (partial_clock)
+    );
+
+    always_ff @(posedge partial_clock) begin
+        partial_low <= operand * $signed({1'b0, multiplicand[5:0]});
+        partial_high <= operand * $signed(multiplicand[12:6]);
     end
 
     // Sum the rotation products into y_i and y_q with the rounding constant, and pass the correlation products
@@ -892,16 +973,41 @@ module ssb_rotator (
 
     assign sum_next = sum_base + (25'(partial_high) <<< 6) + 25'(partial_low);
 
-    always_ff @(posedge clk) begin
-        if (rotate_step[3] | rotate_step[5]) begin
-            sum_i <= sum_next;
-        end
-        if (rotate_step[4] | rotate_step[6]) begin
-            sum_q <= sum_next;
-        end
-        if (|rotate_step[11:8]) begin
-            correlation_product <= sum_next;
-        end
+    logic sum_i_clock;
+    logic sum_q_clock;
+    logic product_clock;
+
+    ssb_clock_gate u_sum_i_gate (
+        .clk         (clk),
+        .enable      (rotate_step[3] | rotate_step[5]),
+        .test_enable (test_enable),
+        .gated_clk   (sum_i_clock)
+    );
+
+    always_ff @(posedge sum_i_clock) begin
+        sum_i <= sum_next;
+    end
+
+    ssb_clock_gate u_sum_q_gate (
+        .clk         (clk),
+        .enable      (rotate_step[4] | rotate_step[6]),
+        .test_enable (test_enable),
+        .gated_clk   (sum_q_clock)
+    );
+
+    always_ff @(posedge sum_q_clock) begin
+        sum_q <= sum_next;
+    end
+
+    ssb_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (|rotate_step[11:8]),
+        .test_enable (test_enable),
+        .gated_clk   (product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
+        correlation_product <= sum_next;
     end
 
     assign rotated_i = 16'(short_i);

@@ -12,13 +12,18 @@ module ssb_sram_256x32 (
 
     // Block every access during shift so scan never writes the array
     logic memory_enable;
+    logic memory_read;
     assign memory_enable = enable & ~scan_en;
+
+    // Raise the read enable only with the macro enabled, since a clock edge on a disabled macro costs no energy only
+    // with both read and write enables low
+    assign memory_read = memory_enable & ~write;
 
     RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (memory_enable),
         .A_WEN       (write),
-        .A_REN       (~write),
+        .A_REN       (memory_read),
         .A_ADDR      (addr),
         .A_DIN       (wdata),
         .A_DLY       (1'b1),

@@ -42,6 +42,7 @@ module ssb_sss_search (
   logic [2:0]  round_in_block;
   logic [1:0]  block;
   logic        round_end;
+  logic        search_last;
 
   logic [6:0]  x0_state;
   logic [6:0]  x1_current;
@@ -73,6 +74,11 @@ module ssb_sss_search (
   logic        metric_valid;
   logic [8:0]  metric_nid1;
   logic [28:0] metric;
+
+  logic        search_clk;
+  logic        search_enable;
+  logic        metric_clk;
+  logic        metric_enable;
 
   // Return x0 from offset 15 block + 5 N_ID2, seven bits, x0 of the offset in bit 0
   function automatic logic [6:0] x0_table(input logic [1:0] block_index, input logic [1:0] group_nid2);
@@ -128,41 +134,21 @@ module ssb_sss_search (
 
   // Track the search
   assign round_end = (phase == 7'(BINS - 1));
+  assign search_last = (round == LAST_ROUND) && (phase == 7'(LAST_START));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      nid2 <= '0;
-      phase <= '0;
-      round <= '0;
-      round_in_block <= '0;
-      block <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (search_start) begin
             state <= SEARCH;
-            nid2 <= search_nid2;
-            phase <= '0;
-            round <= '0;
-            round_in_block <= '0;
-            block <= '0;
           end
         end
         SEARCH: begin
-          if ((round == LAST_ROUND) && (phase == 7'(LAST_START))) begin
+          if (search_last) begin
             state <= DRAIN;
-          end else if (round_end) begin
-            phase <= '0;
-            round <= round + 5'd1;
-            if (round_in_block == 3'd6) begin
-              round_in_block <= '0;
-              block <= block + 2'd1;
-            end else begin
-              round_in_block <= round_in_block + 3'd1;
-            end
-          end else begin
-            phase <= phase + 7'd1;
           end
         end
         DRAIN: begin
@@ -185,8 +171,49 @@ module ssb_sss_search (
   assign search_idle = (state == IDLE);
   assign search_done = (state == DONE);
 
+  // Gate the round counters and sequences outside a search
+  assign search_enable = search_start || (state == SEARCH);
+
+  ssb_clock_gate u_search_gate (
+    .clk        (clk),
+    .enable     (search_enable),
+    .test_enable(test_enable),
+    .gated_clk  (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nid2 <= '0;
+      phase <= '0;
+      round <= '0;
+      round_in_block <= '0;
+      block <= '0;
+    end else if (state == IDLE) begin
+      if (search_start) begin
+        nid2 <= search_nid2;
+        phase <= '0;
+        round <= '0;
+        round_in_block <= '0;
+        block <= '0;
+      end
+    end else if ((state == SEARCH) && !search_last) begin
+      if (round_end) begin
+        phase <= '0;
+        round <= round + 5'd1;
+        if (round_in_block == 3'd6) begin
+          round_in_block <= '0;
+          block <= block + 2'd1;
+        end else begin
+          round_in_block <= round_in_block + 3'd1;
+        end
+      end else begin
+        phase <= phase + 7'd1;
+      end
+    end
+  end
+
   // Generate x0 and x1 for the current round and x1 for the round before
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (search_start && (state == IDLE)) begin
       x0_state <= x0_table(2'd0, search_nid2);
       x1_current <= x1_table(3'd0);
@@ -282,7 +309,18 @@ module ssb_sss_search (
   assign capture_window = (state == SEARCH) && (phase <= 7'(LAST_START)) && !phase[0];
   assign pipeline_busy = capture_valid || capture_second || magnitude_valid || square_valid || metric_valid;
 
-  always_ff @(posedge clk) begin
+  // Gate the metric pipeline while it holds no candidate. Between candidates
+  // the operands hold stale values, which only the valid flags qualify.
+  assign metric_enable = search_start || capture_window || pipeline_busy;
+
+  ssb_clock_gate u_metric_gate (
+    .clk        (clk),
+    .enable     (metric_enable),
+    .test_enable(test_enable),
+    .gated_clk  (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk) begin
     if (capture_window) begin
       capture_re <= sum_re[phase[4:1]];
       capture_im <= sum_im[phase[4:1]];
@@ -304,7 +342,7 @@ module ssb_sss_search (
   end
 
   // Keep the largest metric, the lowest N_ID1 on a tie
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge metric_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_metric <= '0;
       search_nid1 <= '0;

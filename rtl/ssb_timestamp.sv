@@ -7,6 +7,7 @@ module ssb_timestamp (
   input  logic        rst_n,
   input  logic        core_rst_raw_n,
   input  logic        test_mode,
+  input  logic        test_enable,
   input  logic [31:0] gps_time,
   input  logic        gps_pps,
   input  logic        snapshot_request,
@@ -53,6 +54,7 @@ module ssb_timestamp (
   logic        acknowledge_meta;
   logic        acknowledge_core;
   logic        acknowledged;
+  logic        stamp_clock;
 
   // Register the time port
   always_ff @(posedge ts_clk or negedge ts_rst_n) begin
@@ -231,19 +233,32 @@ module ssb_timestamp (
   // Capture the stamp
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stamp_valid      <= 1'b0;
+      stamp_valid <= 1'b0;
+    end else begin
+      stamp_valid <= acknowledged;
+    end
+  end
+
+  // Clock the stamp only on the acknowledgement, which also qualifies the
+  // holding register's crossing
+  ssb_clock_gate u_stamp_gate (
+    .clk        (clk),
+    .enable     (acknowledged),
+    .test_enable(test_enable),
+    .gated_clk  (stamp_clock)
+  );
+
+  always_ff @(posedge stamp_clock or negedge rst_n) begin
+    if (!rst_n) begin
       stamp_second     <= 32'd0;
       stamp_tick       <= 24'd0;
       stamp_time_valid <= 1'b0;
       stamp_holdover   <= 1'b0;
     end else begin
-      stamp_valid <= acknowledged;
-      if (acknowledged) begin
-        stamp_second     <= hold_second;
-        stamp_tick       <= hold_tick;
-        stamp_time_valid <= hold_time_valid;
-        stamp_holdover   <= hold_holdover;
-      end
+      stamp_second     <= hold_second;
+      stamp_tick       <= hold_tick;
+      stamp_time_valid <= hold_time_valid;
+      stamp_holdover   <= hold_holdover;
     end
   end
 
