@@ -8,7 +8,7 @@ POWER_OUT ?= build/power_breakdown
 REGISTER_WORK ?= $(POWER_OUT)/register_activity
 POWER_FLAGS ?=
 
-.PHONY: power-netlist power-flop-clock register-activity power-breakdown
+.PHONY: power-netlist power-flop-clock register-activity power-breakdown power-windows power-breakdown-windows
 
 # Instance classes and clock sources from the database
 power-netlist:
@@ -33,3 +33,16 @@ power-breakdown: power-netlist power-flop-clock register-activity
 	python3 scripts/power_breakdown.py report --netlist $(POWER_OUT)/netlist.tsv --loads $(POWER_OUT)/loads.tsv \
 	  --signoff $(POWER_SIGNOFF) --flop-clock $(POWER_OUT)/flop_clock --register-activity $(REGISTER_WORK) \
 	  --out $(POWER_OUT) $(POWER_FLAGS)
+
+# Sign-off power of the accumulation stretch and the detect pass of a database (POWER_BUILD, the folder of its
+# final.odb), each window in a run of its own
+POWER_BUILD ?= $(dir $(POWER_DB))
+power-windows:
+	signoff run signoff/sextans_ssb_accumulation.toml -D build=$(POWER_BUILD) --only power --out build/signoff/power_accumulation
+	signoff run signoff/sextans_ssb_detect.toml -D build=$(POWER_BUILD) --only power --out build/signoff/power_detect
+
+# The breakdown with the split between the windows
+power-breakdown-windows: power-windows
+	$(MAKE) --no-print-directory power-breakdown POWER_FLAGS="--window-split \
+	  --window-power accumulation=build/signoff/power_accumulation/power/instances.tsv \
+	  --window-power detect=build/signoff/power_detect/power/instances.tsv"

@@ -132,6 +132,32 @@ end packet) and ends with 2,820 edges. Groups holding 1,467 ungated flops
 1,614 (6.27 mW) never load during the detect pass. The SSS bin store's gate is
 open on 10.2% of the detect pass's edges and on none of the accumulation's.
 
+Sign-off's power check, run on the release 1.2 database for each stretch
+alone (``make power-breakdown-windows``, configurations
+signoff/sextans_ssb_accumulation.toml and sextans_ssb_detect.toml, 128 s
+each), splits the power as follows. The accumulation stretch runs from the
+first sample (8,466.62 ns) to the 27,136th (3,541,693 ns), and the detect
+pass from the accepted command (3,656,702 ns) to the pass end packet
+(5,584,903 ns).
+
+===================================== ============ ======= ===========
+Kind, mW                              Accumulation Detect  Whole run
+===================================== ============ ======= ===========
+clock tree above the gates and muxes  15.552       15.552  15.552
+clock tree below the gates, gates     0.197        4.823   1.784
+flops                                 14.659       21.813  16.671
+logic and data buffers                0.944        6.492   2.826
+SRAMs                                 0.579        6.171   2.494
+total                                 31.932       54.851  39.327
+energy, uJ                            112.8        105.8   220.6
+===================================== ============ ======= ===========
+
+The accumulation stretch lasts 3.53 ms and the detect pass 1.93 ms. During
+accumulation, 30.2 of the 31.9 mW is the ungated clock tree and the flop
+clock pins, which toggle whether or not a register loads. In the detect pass
+the lanes, the SSS search and the SRAM reads add 23 mW, of which the gated
+branches, logic and SRAMs are the work itself.
+
 What was not measured
 ---------------------
 
