@@ -9,19 +9,17 @@ them. Ports, packets and registers are in the interface document.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the release 1.2 database (the
-release 1.0 layout after the reset rewire of release 1.1 and the reset value
-change of release 1.2) into build/views. The LEF abstract and the six Liberty
-models are also committed in views/ (``make views-update`` copies them
-there), and sign-off checks that the committed files equal the ones just
-built. Both ECOs left them identical to those of release 1.0. The GDS,
-netlist and SPEF differ from release 1.0 in the nets and cells that the
-ECO records list.
+``make views`` writes the hand-off views of the release 2.0 database into
+build/views. The LEF abstract and the six Liberty models are also committed
+in views/ (``make views-update`` copies them there), and sign-off checks that
+the committed files equal the ones just built. Release 2.0 is a new layout
+from RTL, so every view differs from release 1.2's. The section on release
+2.0 below says what changed for the chip.
 
 ================================= ============================================= ===========================
 File in build/views               Contents                                      Make target
 ================================= ============================================= ===========================
-sextans_ssb.gds                   layout, as the rewire stage streamed it       view-copies
+sextans_ssb.gds                   layout, as the finish stage streamed it       view-copies
 sextans_ssb.lef                   abstract with antenna areas                   view-abstract
 sextans_ssb_func_CORNER.lib       timing model of the functional mode           view-lib-func-CORNER
 sextans_ssb_shift_CORNER.lib      timing model of shift mode                    view-lib-shift-CORNER
@@ -117,12 +115,12 @@ ts_clk ran, for more than a few ts_clk cycles, left the time stamp handshake
 held in reset, and every detect pass then waited for its time stamp and sent
 no result and no pass end until the next core reset released with core_clk
 running. ``make known-misses`` shows the unit bench's case
-``+core_reset_clock_stopped`` failing on the release 1.0 RTL and passing on
-the release 1.1 copy. It also runs the two cases that break the condition on
-ts_clk, ``+core_reset_short_request`` (a request four core_clk cycles after
-a 2 ns core reset) and ``+core_reset_time_clock_stopped`` (ts_clk stopped
-through the core reset). Both get the stamp of the request before the reset
-on the release 1.1 and 1.2 copies, and are listed as misses.
+``+core_reset_clock_stopped`` passing on the RTL, which carries the release
+1.1 fix. It also runs the two cases that break the condition on ts_clk,
+``+core_reset_short_request`` (a request four core_clk cycles after a 2 ns
+core reset) and ``+core_reset_time_clock_stopped`` (ts_clk stopped through
+the core reset). Both get the stamp of the request before the reset on
+releases 1.1, 1.2 and 2.0, and are listed as misses.
 
 Using the results
 -----------------

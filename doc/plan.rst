@@ -581,6 +581,27 @@ launch and capture pair of the worst path (u_accumulator.read_beam on the
 ungated tree, g_sum behind a gate) and the core_clk and pkt_clk crossing
 flops, now that the pkt_clk port words sit behind gates.
 
+The builder balances the gates' CLK pins, not their flops, against the
+ungated flops, and pads the root of the ungated register tree with buffers
+to match the latest gate. In a first build this left the ungated flops 0.3
+ns after the gated ones on average and spread the core_clk flops over 0.96
+ns. The flow therefore balances the tree after it is built, at the slow
+corner:
+
+1. While the latest ungated flop comes more than 0.1 ns after the latest
+   gated flop, it removes one padding buffer above the ungated flops.
+2. It delays the CLK pin of each gate whose flops end before the latest
+   ungated flop, with sg13g2_buf_2, sg13g2_dlygate4sd1_1 or
+   sg13g2_dlygate4sd3_1 chosen so as not to pass it, in up to four rounds.
+3. It delays by one sg13g2_buf_2 the CLK pin of each gate whose flops end a
+   path that misses setup, up to 0.15 ns past the latest ungated flop, in up
+   to three rounds. The long paths of the block run from ungated control
+   flops (read pointers, state) into gated datapath registers, so a later
+   capture there is useful skew.
+
+The delay cells sit above the gates, where they toggle on every edge, at
+about 3 uW each.
+
 In shift mode scan_en drives every gate's SCE input high, so every gated flop
 shifts on scan_clk through its gate. Shift paths between a gated and an
 ungated flop, or between two gates' branches, see the skew of func mode, and

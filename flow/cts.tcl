@@ -3,6 +3,29 @@ source flow/common.tcl
 open_stage place
 estimate_parasitics -placement
 
+# Place each clock gate at the centre of its sinks, so that the wire that toggles on every edge ends where the gated
+# branch begins
+set moved_gates 0
+foreach gate [instances_of $clock_gate_cell] {
+  set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $sinks]} {
+    error "clock gate [$gate getName] drives no sink"
+  }
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  set x [expr {$x / [llength $sinks] - [[$gate getMaster] getWidth] / 2}]
+  set y [expr {$y / [llength $sinks]}]
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  incr moved_gates
+}
+detailed_placement
+puts "cts: placed $moved_gates clock gates at the centres of their sinks"
+
 # Take the SRAM clock pins off the tree, which would otherwise balance them with the flops
 set srams [instances_of $sram_masters]
 foreach inst $srams {
@@ -10,7 +33,7 @@ foreach inst $srams {
 }
 
 # Build the trees within the fanout limit of 8
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_sink_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
 
@@ -82,6 +105,150 @@ proc buffered_root {net} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return $net
+}
+
+# The clock gate whose branch a clock pin hangs from, or nothing for the ungated tree
+proc gate_above {iterm} {
+  global clock_gate_cell
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Flop clock pins of a domain grouped by the gate above them, the ungated ones under the key "tree"
+proc flop_groups {clock} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {[clock_domain_of_net [$iterm getNet]] ne $clock} continue
+    set gate [gate_above $iterm]
+    dict lappend groups [expr {$gate eq "" ? "tree" : [$gate getName]}] $iterm
+  }
+  return $groups
+}
+
+# Earliest and latest slow-corner arrival at a list of clock pins
+proc arrival_range {clock iterms} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach iterm $iterms {
+    set vertex [lindex [[sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    lappend times [sta::time_sta_ui [dict get $arrivals $clock slow]]
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc gated_latest {clock groups} {
+  set latest -inf
+  dict for {name iterms} $groups {
+    if {$name ne "tree"} {
+      set latest [expr {max($latest, [lindex [arrival_range $clock $iterms] 1])}]
+    }
+  }
+  return $latest
+}
+
+# The first padding buffer above a clock pin whose branch holds no clock gate
+proc padding_above {iterm} {
+  global clock_gate_cell
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]]} {
+      foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq $clock_gate_cell} {
+          return ""
+        }
+      }
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Balance the gated branches against the ungated register tree. The builder pads the root of the register tree to
+# the latest gated branch, which leaves the ungated flops late; take those padding buffers off while the ungated
+# flops end after the gated ones. Then delay the clock pin of each gate whose flops end before the latest ungated
+# flop, without passing it, since the long paths run from the ungated control flops into the gated datapath
+# registers.
+foreach clock {core_clk pkt_clk} {
+  set groups [flop_groups $clock]
+  if {![dict exists $groups tree] || [dict size $groups] < 2} continue
+  set removed 0
+  while {[lindex [arrival_range $clock [dict get $groups tree]] 1] - [gated_latest $clock $groups] > $padding_step} {
+    set padding [padding_above [lindex [dict get $groups tree] 0]]
+    if {$padding eq ""} break
+    remove_buffers $padding
+    estimate_parasitics -placement
+    incr removed
+  }
+  set target [lindex [arrival_range $clock [dict get $groups tree]] 1]
+  set delayed 0
+  for {set round 0} {$round < 4} {incr round} {
+    set inserted 0
+    dict for {name iterms} $groups {
+      if {$name eq "tree"} continue
+      set want [expr {$target - [lindex [arrival_range $clock $iterms] 1]}]
+      if {$want < 0.08} continue
+      set cell [expr {$want > 0.65 ? "sg13g2_dlygate4sd3_1" : ($want > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+      set gate [[ord::get_db_block] findInst $name]
+      set box [$gate getBBox]
+      insert_buffer -net [[[$gate findITerm CLK] getNet] getName] -load_pins [list [sta::find_pin $name/CLK]] \
+        -buffer_cell $cell -buffer_name gate_delay_${clock}_[expr {$delayed + $inserted}] \
+        -net_name gate_delayed_${clock}_[expr {$delayed + $inserted}] -location [list [microns [$box xMin]] [microns [$box yMin]]]
+      incr inserted
+    }
+    if {$inserted == 0} break
+    estimate_parasitics -placement
+    incr delayed $inserted
+  }
+
+  # Let a gated branch whose registers end paths that miss setup capture later still, up to a limit past the latest
+  # ungated flop
+  set useful 0
+  for {set round 0} {$round < 3} {incr round} {
+    set inserted 0
+    dict for {name iterms} $groups {
+      if {$name eq "tree"} continue
+      if {[lindex [arrival_range $clock $iterms] 1] + 0.12 > $target + $useful_skew} continue
+      set worst inf
+      foreach iterm $iterms {
+        set slack [get_property [sta::find_pin [[$iterm getInst] getName]/D] slack_max]
+        set worst [expr {min($worst, $slack)}]
+      }
+      if {$worst >= 0.0} continue
+      set gate [[ord::get_db_block] findInst $name]
+      set box [$gate getBBox]
+      insert_buffer -net [[[$gate findITerm CLK] getNet] getName] -load_pins [list [sta::find_pin $name/CLK]] \
+        -buffer_cell sg13g2_buf_2 -buffer_name gate_skew_${clock}_[expr {$useful + $inserted}] \
+        -net_name gate_skewed_${clock}_[expr {$useful + $inserted}] -location [list [microns [$box xMin]] [microns [$box yMin]]]
+      incr inserted
+    }
+    if {$inserted == 0} break
+    estimate_parasitics -placement
+    incr useful $inserted
+  }
+
+  lassign [arrival_range $clock [concat {*}[dict values $groups]]] first last
+  puts [format "cts: %s removed %d padding buffers above the ungated flops, added %d delay cells above gates and %d for setup, flops %.3f to %.3f ns" \
+    $clock $removed $delayed $useful $first $last]
 }
 
 # Match the domains' insertion delays to the slowest, with delay cells behind the shorter domains' muxes, finer as they close in
@@ -164,6 +331,11 @@ estimate_parasitics -placement
 
 # Repair setup with a margin for the global-route estimate, which reads up to 1 ns worse, then hold at both corners
 repair_setup $cts_setup_margin -placement
+repair_timing -hold -hold_margin $hold_margin
+
+# Downsize cells on paths with slack to save power, keeping the setup margin that routing needs, then mend any hold
+# miss that the slower cells uncovered
+repair_timing -recover_power $recover_power_percent -slack_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

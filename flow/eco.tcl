@@ -56,7 +56,10 @@ foreach net [$block getNets] {
 # Repair on the extracted wires; the repairs estimate only the nets that they make or change
 global_route -start_incremental
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# Repair setup by sizing, pin swaps and cloning only. New buffers on extracted wires were timed as if they shortened
+# the wire, and a first ECO strung 45 of them on one path, 5 ns late once routed; removing them again breaks the
+# incremental global route (GRT-0703)
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "sizeup,swap,clone"
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 

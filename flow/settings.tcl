@@ -73,12 +73,17 @@ set port_buffer sg13g2_buf_4
 # Clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+set cts_sink_buffer sg13g2_buf_4
 set cts_cluster_size 8
 set cts_cluster_diameter 100
 set cts_buffer_distance 300
 set clock_trunk_buffer sg13g2_buf_16
 set sram_clock_lead 0.2
 set cts_setup_margin 0.4
+set clock_gate_cell sg13g2_slgcp_1
+set padding_step 0.1
+set useful_skew 0.15
+set recover_power_percent 100
 
 # Routing
 set min_routing_layer Metal2
