@@ -61,6 +61,19 @@ foreach buffer [[ord::get_db_block] getInsts] {
   puts "cts: split the [llength $loads] loads of [$net getName] into $strips strips"
 }
 
+# Move each gate beside the buffer that its gated branch starts with, since the builder places that buffer at the
+# centre of the branch's clusters, up to 190 um away, and the gate (a x1 cell) then drove the wire with 0.9 ns of slew
+set gates_moved 0
+foreach gate [instances_of $clock_gate_cell] {
+  set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} continue
+  set buffer [[lindex $loads 0] getInst]
+  lassign [$buffer getLocation] x y
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
+  incr gates_moved
+}
+puts "cts: moved $gates_moved clock gates beside the first buffer of their branch"
+
 # The net that a clock mux drives
 proc mux_output_net {clock} {
   global clock_mux_instances
