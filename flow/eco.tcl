@@ -63,6 +63,49 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 
+# Drive harder each net that still breaks a slew or capacitance limit on the extracted wires, which repair_design
+# leaves as it is on routed nets: the next size of the driver where the kit has one, else a buffer beside the driver
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set strengthened {}
+foreach line [split $violations \n] {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+  set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq "NULL"} {
+    error "no pin $name in the slew and capacitance report"
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    error "net [get_full_name $net] breaks a limit and has no driving cell"
+  }
+  set inst [get_cells -of_objects $driver]
+  set name [get_full_name $inst]
+  if {$name in $strengthened} continue
+  lappend strengthened $name
+  set master [get_property $inst ref_name]
+  set larger ""
+  if {[regexp {^(.*)_(\d+)$} $master -> family size]} {
+    foreach cell [lsort -command {apply {{a b} {expr {[regsub {.*_} $a {}] - [regsub {.*_} $b {}]}}}} \
+        [lsort -unique [lmap cell [get_lib_cells ${family}_*] {get_name $cell}]]] {
+      if {[regexp "^${family}_(\\d+)$" $cell -> other] && $other > $size && $other <= 4 * $size} {
+        set larger $cell
+        break
+      }
+    }
+  }
+  if {$larger ne ""} {
+    replace_cell $inst [lindex [get_lib_cells $larger] 0]
+    puts "eco: $name from $master to $larger"
+  } else {
+    set box [[sta::sta_to_db_inst $inst] getBBox]
+    insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_4 -buffer_name ${to}_drive_[llength $strengthened] \
+      -net_name ${to}_driven_[llength $strengthened] -location [list [microns [$box xMin]] [microns [$box yMin]]]
+    puts "eco: $name ($master) given a buffer"
+  }
+}
+
 # Legalize only new and resized cells: the others stay where they are
 set locked {}
 foreach inst [$block getInsts] {
