@@ -34,8 +34,11 @@ set_output_delay {*}$outside -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Functional ports
-# Hold the functional inputs low, since every flop takes its scan input while shifting
-set_case_analysis 0 [get_ports {sample_i[*] sample_q[*] sample_valid gps_time[*] gps_pps pkt_in_data[*] pkt_in_valid pkt_in_first pkt_out_ready}]
+# Hold the functional inputs low, since every flop takes its scan input while shifting. pkt_in_valid is held high
+# instead: it enables the clock gate of the packet-in word, and the timer blocks a gate whose enable is a constant 0
+# even with its test enable at 1, which left that word's 33 flops and the 132 flops of the input queue unclocked
+set_case_analysis 0 [get_ports {sample_i[*] sample_q[*] sample_valid gps_time[*] gps_pps pkt_in_data[*] pkt_in_first pkt_out_ready}]
+set_case_analysis 1 [get_ports pkt_in_valid]
 # Bound the functional outputs like asynchronous outputs, since the tester does not sample them while shifting
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports {pkt_in_ready pkt_out_data[*] pkt_out_valid pkt_out_first}]
 # Drop hold on the functional outputs, which nothing samples in this mode

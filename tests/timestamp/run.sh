@@ -7,6 +7,7 @@ mkdir -p "$work"
 echo "building in $work"
 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_timestamp --Mdir "$work/obj" -o tb_timestamp \
+  "$root/tests/gating/cell_models.sv" "$root/rtl/ssb_clock_gate.sv" \
   "$root/rtl/ssb_sync.sv" "$root/rtl/ssb_reset_sync.sv" "$root/rtl/ssb_timestamp.sv" \
   "$root/tests/timestamp/tb_timestamp.sv" > "$work/build.log"
 echo "running"
