@@ -602,6 +602,13 @@ corner:
 The delay cells sit above the gates, where they toggle on every edge, at
 about 3 uW each.
 
+The builder places the first buffer of each gated branch at the centre of
+the branch's clusters, which can be 190 um from the gate. sg13g2_slgcp_1 is
+the kit's only gate with a test enable and has a x1 output, which drove such
+a wire with 0.9 ns of slew and 0.77 ns of delay at the slow corner. Each gate
+is therefore moved beside that buffer once the tree is built, and the leaf
+buffer above the gate drives the longer wire instead.
+
 In shift mode scan_en drives every gate's SCE input high, so every gated flop
 shifts on scan_clk through its gate. Shift paths between a gated and an
 ungated flop, or between two gates' branches, see the skew of func mode, and

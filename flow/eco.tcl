@@ -71,7 +71,8 @@ set violations [sta::redirect_string_end]
 set strengthened {}
 foreach line [split $violations \n] {
   if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
-  set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+  set slash [string last / $name]
+  set pin [sta::find_pin [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]][string range $name $slash end]]
   if {$pin eq "NULL"} {
     error "no pin $name in the slew and capacitance report"
   }
@@ -99,9 +100,9 @@ foreach line [split $violations \n] {
     replace_cell $inst [lindex [get_lib_cells $larger] 0]
     puts "eco: $name from $master to $larger"
   } else {
-    set box [[sta::sta_to_db_inst $inst] getBBox]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
     insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_4 -buffer_name ${to}_drive_[llength $strengthened] \
-      -net_name ${to}_driven_[llength $strengthened] -location [list [microns [$box xMin]] [microns [$box yMin]]]
+      -net_name ${to}_driven_[llength $strengthened] -location [list [microns $x] [microns $y]]
     puts "eco: $name ($master) given a buffer"
   }
 }
