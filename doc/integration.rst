@@ -6,6 +6,28 @@ five clock inputs and four reset inputs. This page lists what the chip
 around it must provide, and what the receiver of its packets must do with
 them. Ports, packets and registers are in the interface document.
 
+Release 2.0
+-----------
+
+Release 2.0 has release 1.2's function, ports, registers, clocks and modes,
+so the interface document is unchanged. For the chip it differs in these
+ways:
+
+- It draws 16.30 mW on the workload at the typical corner by sign-off's
+  power check, against 39.33 mW for release 1.2 (about 18.2 mW with the
+  SRAMs at the 2.2 mW that their access counts give, which the check
+  underrates), because most registers now sit behind clock gates and
+  the clock tree's leaf buffers are smaller. The power of the detect pass
+  and of the accumulation stretch differ more than before, since the gated
+  units idle through most of the accumulation.
+- The die is 1,857.12 x 1,500.66 um (2,786,906 um2) instead of 1,857.12 x
+  1,512.00 um, since the gated netlist is smaller and the outline follows
+  from it. The pins keep their sides and order, and the west and east pins
+  move with the shorter edges.
+- The timing models, abstract, netlist and SPEF are new. The clock insertion
+  delays below are the release 2.0 figures, and the gates make the clock
+  pins' load differ from release 1.2's models.
+
 Hand-off views
 --------------
 
@@ -162,18 +184,20 @@ clocked about 0.2 ns ahead of the flops.
 ========== ======================== ======================== ========================
 Clock      Slow (min / mean / max)  Typical                  Fast
 ========== ======================== ======================== ========================
-core_clk   1.986 / 2.227 / 2.449 ns 1.277 / 1.432 / 1.559 ns 0.884 / 0.986 / 1.084 ns
-pkt_clk    2.078 / 2.093 / 2.133 ns 1.324 / 1.334 / 1.361 ns 0.902 / 0.910 / 0.929 ns
-rx_clk     1.986 / 2.094 / 2.208 ns 1.288 / 1.359 / 1.451 ns 0.892 / 0.942 / 1.017 ns
-ts_clk     2.016 / 2.039 / 2.067 ns 1.293 / 1.310 / 1.331 ns 0.885 / 0.899 / 0.916 ns
+core_clk   2.431 / 2.740 / 2.991 ns 1.551 / 1.747 / 1.903 ns 1.076 / 1.193 / 1.299 ns
+pkt_clk    2.661 / 2.740 / 2.766 ns 1.691 / 1.760 / 1.781 ns 1.157 / 1.208 / 1.225 ns
+rx_clk     2.466 / 2.658 / 2.774 ns 1.586 / 1.713 / 1.794 ns 1.093 / 1.183 / 1.242 ns
+ts_clk     2.598 / 2.621 / 2.691 ns 1.653 / 1.671 / 1.725 ns 1.126 / 1.141 / 1.185 ns
 ========== ======================== ======================== ========================
 
-pkt_clk must reach its pin between 0 and 0.35 ns after core_clk. The two
-trees are built so that their skew at the crossing flops, with that offset at
-its worst, stays within 0.6 ns (0.259 ns at the slow corner). In shift mode
-scan_clk drives all four trees through the clock muxes, and the four domains'
-mean insertion delays are matched within 0.187 ns at the slow corner, 0.124
-ns at typical and 0.087 ns at fast. The make target clock-report gives these
+The slow-corner maxima of core_clk, pkt_clk and rx_clk are above the 2.7 ns
+that the specification allows, which the README lists as open. pkt_clk must
+reach its pin between 0 and 0.35 ns after core_clk. The two trees are built
+so that their skew at the crossing flops, with that offset at its worst,
+stays within 0.6 ns (0.471 ns at the slow corner). In shift mode scan_clk
+drives all four trees through the clock muxes, and the four domains' mean
+insertion delays are matched within 0.119 ns at the slow corner, 0.088 ns at
+typical and 0.066 ns at fast. The make target clock-report gives these
 figures for every corner and mode.
 
 Supplies and IR drop
@@ -185,10 +209,10 @@ grid to them over the whole block. TopMetal1 straps, Metal1 rails and Metal5
 straps over each SRAM lie beneath them.
 
 The static IR drop inside the block, fed over every TopMetal2 strap at the
-workload's 39.33 mW, is 0.122% of VDD (1.47 mV) and 0.103% on VSS (1.23 mV).
+workload's 16.30 mW, is 0.086% of VDD (1.03 mV) and 0.124% on VSS (1.49 mV).
 The specification gives 3% per rail for the whole path, and the drops of the
-levels add, so the chip's grid and bumps may take up to 2.87% on VDD and
-2.89% on VSS up to the straps. Because the block was fed over all its straps,
+levels add, so the chip's grid and bumps may take up to 2.91% on VDD and
+2.87% on VSS up to the straps. Because the block was fed over all its straps,
 these figures do not include any spreading from the chip's bump pattern.
 
 Pins and keep-outs
@@ -223,7 +247,7 @@ placement order. No chain ends on the first stage of a synchronizer.
 ========== ====== ==============
 Domain     Chains Flops a chain
 ========== ====== ==============
-core_clk   32     223 to 229
+core_clk   32     201 to 230
 rx_clk     2      140 and 141
 ts_clk     1      161
 pkt_clk    1      77

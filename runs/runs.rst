@@ -171,6 +171,25 @@ other files of this folder.
      - 0
      - 0
      - 980,796
+   * - release 2.0, clock gates, first build (runs/release_2_0.rst)
+     - dcd214b
+     - final, after two ECO rounds
+     - 0.065
+     - 0.000
+     - 0.052
+     - 0
+     - \-
+     - 968,095
+   * - release 2.0, electrical fix in the ECO, gates moved beside their
+       branches (runs/release_2_0.rst)
+     - 417162a
+     - final, sign-off PASS, clock report misses insertion
+     - 0.084
+     - 0.000
+     - 0.049
+     - 0
+     - 0
+     - 967,269
 
 Closure by class
 ----------------

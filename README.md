@@ -11,33 +11,69 @@ rx_clk, ts_clk, scan_clk), two modes (func, shift) and nine SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design: eight beam SRAMs in two rows, the reference
-SRAM in the middle, samples and time on the west edge, packets on the east
-edge, clocks, resets and test in the south gap. It is from the clean-checkout
-run of commit 89f7e19, whose layout the release 1.0 run repeated byte for
-byte. Releases 1.1 and 1.2 differ from it in ten inverters and 25 nets,
-which do not show at this size.
+The picture is the routed release 2.0 design: eight beam SRAMs in two rows,
+the reference SRAM in the middle, samples and time on the west edge, packets
+on the east edge, clocks, resets and test in the south gap. It is from the
+development build of commit 417162a.
 
 ## Status
 
 Release 1.2 at commit abfaa32 is the signed-off design. Main carries release
 2.0, a power-reduced revision of release 1.2 with the same function, ports,
-clocks, modes and targets, built anew from RTL. Its RTL, model and testbench
-are release 1.2's, with the release 1.1 and 1.2 changes merged in, and it has
-not been laid out yet. `make release-1-2` rebuilds and signs off release 1.2
-from its commit in a worktree under build/.
+registers, clocks and modes, laid out anew from RTL. Release 2.0 is not yet
+signed off: its development build passes sign-off (SIGNOFF PASS at 16.30 mW
+against the 31.46 mW goal), but the clock insertion delay at the slow corner
+is 3.005 ns against the 2.7 ns target (signoff/pending), and no release run
+from a clean checkout has been made. `make release-1-2` rebuilds and signs
+off release 1.2 from its commit in a worktree under build/.
+
+## Release 2.0, development build
+
+Release 2.0 puts 2,624 more core_clk registers and 66 pkt_clk registers
+behind 76 new clock gates, drives the
+SRAM read enable only on reads, builds the clock tree with sg13g2_buf_4 leaf
+buffers through the gates, and downsizes cells with slack
+(runs/power_breakdown.rst gives the release 1.2 breakdown that chose these
+changes, runs/release_2_0.rst the run). The figures below are from the
+development build of commit 417162a (`make flow`, `make views`, then
+`signoff run signoff/sextans_ssb.toml --record` and `make own-checks`):
+
+```
+SIGNOFF PASS sextans_ssb: 30 passed; not applicable: frozen, levels, faults, record
+```
+
+| Target | Limit | Release 2.0 | Release 1.2 | Source |
+| --- | --- | --- | --- | --- |
+| Power on the workload, typical corner (goal) | <= 31.46 mW | 16.30 mW (clock 7.68, sequential 5.56, combinational 2.80, SRAMs 0.25) | 39.33 mW | sign-off power |
+| Setup in func, slow / typ / fast | >= 0 | +0.084 / +3.310 / +5.099 ns | +0.168 / +3.438 / +5.153 ns | sign-off slack |
+| Setup in shift, slow / typ / fast | >= 0 | +7.042 / +7.431 / +7.648 ns | +6.139 / +6.928 / +7.377 ns | sign-off slack |
+| Hold in func, slow / typ / fast | >= 0 | +0.165 / +0.087 / +0.049 ns | +0.196 / +0.125 / +0.060 ns | sign-off slack |
+| Hold in shift, slow / typ / fast | >= 0 | +0.165 / +0.087 / +0.049 ns | +0.196 / +0.125 / +0.060 ns | sign-off slack |
+| Slew, capacitance, fanout | Liberty and SDC | no pin over, every mode and corner | the same | sign-off electrical |
+| Hold buffers and delay cells | < 8% of cell area | 1.37% | 1.10% | scripts/hold_report.tcl |
+| Skew per domain, SRAM pins included, slow | <= 0.6 ns | 0.560 ns (core_clk) | 0.463 ns | scripts/clock_report.tcl |
+| Skew at the core_clk and pkt_clk crossing flops | <= 0.6 ns | 0.471 ns (slow) | 0.259 ns | scripts/clock_report.tcl |
+| Insertion delay | <= 2.7 ns | **3.005 ns** (core_clk, slow, shift); 1.909 typical, 1.307 fast | 2.469 ns | scripts/clock_report.tcl |
+| Domains matched for shift mode | <= 0.2 ns | 0.119 ns (slow) | 0.187 ns | scripts/clock_report.tcl |
+| Aspect ratio | <= 1.6 | die 1.238 | 1.228 | scripts/outline_report.tcl |
+| Die area (goal) | <= 2,810,000 um2 | 1857.12 x 1500.66 um, 2,786,906 um2 | 2,807,965 um2 | sign-off goals |
+| Static IR drop, VDD / VSS | <= 3% | 0.086% / 0.124% | 0.122% / 0.103% | sign-off ir |
+| DRC, LVS | 0 | 0 violations in 862 rules, LVS PASS | the same (590 rules in the release run) | sign-off drc, lvs |
+| Detect pass, `detect_cycles - 650000 / lanes` | <= 7,500 | 5,483 | 5,483 | sign-off bench |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 98.4% lines, 97.7% branches; 28 of 30, 18 of 20 | 98.4%, 98.0%; 29 of 30, 17 of 20 | sign-off coverage, mutants |
+| Instances | about 33,000 (estimate) | 38,080 logic cells at synthesis, buffers and ties aside; 54,605 placed | 39,640; 55,446 | sign-off size, final report |
+
+Sign-off's power check weighs each SRAM's clock energy by the product of its
+pin probabilities. With A_REN now low whenever the macro is disabled, that
+product squares the read probability, so the check puts the nine SRAMs at
+0.25 mW where the cycle counts of the RTL run give about 2.2 mW. Counted
+that way the block draws about 18.2 mW, still 54% below release 1.2.
 
 ## Release 1.2
 
-**Release 1.2, SIGNOFF PASS under the release bars.** It is release 1.1 with
-two reset values changed by a functional ECO on the release 1.1 layout: the
-SSS shift adjustment resets to +10 and the loop gain to 3, so that a detect
-pass from reset with only the reference loaded gives the results of a
-configured block (runs/eco_reset_values.rst gives the model figures behind
-both values).
-
-The figures are from commit abfaa32, built from a clean checkout
-by `make signoff SIGNOFF_FLAGS=--release` (runs/release_1_2.rst):
+Release 1.2 is release 1.1 with two reset values changed by a functional ECO
+on the release 1.1 layout. From a clean checkout of commit abfaa32,
+`make signoff SIGNOFF_FLAGS=--release` gave (runs/release_1_2.rst):
 
 ```
 SIGNOFF PASS sextans_ssb: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -46,72 +82,47 @@ SIGNOFF PASS sextans_ssb_eco_1_2: 33 passed; not applicable: levels
 make exit 0 after 6821 s
 ```
 
-Sign-off gives the figures of the release 1.2 database
-(signoff/sextans_ssb_eco_1_2.toml at that commit). The project's own reports give the rest,
-on that database with sign-off's SPEF of each corner.
-
-| Target | Limit | Result | Source |
-| --- | --- | --- | --- |
-| Setup in func, slow / typ / fast, 5% OCV, 3% uncertainty | >= 0 | +0.168 / +3.438 / +5.153 ns | sign-off slack |
-| Setup in shift, slow / typ / fast | >= 0 | +6.139 / +6.928 / +7.377 ns | sign-off slack |
-| Hold in func, slow / typ / fast | >= 0 | +0.196 / +0.125 / +0.060 ns | sign-off slack |
-| Hold in shift, slow / typ / fast | >= 0 | +0.196 / +0.125 / +0.060 ns | sign-off slack |
-| Recovery and removal, func, slow / typ / fast | >= 0 | +1.659 / +4.427 / +5.980 and +0.836 / +0.488 / +0.302 ns | sign-off slack |
-| Slew, capacitance, fanout (8, clocks too) | Liberty and SDC | no pin over, every mode and corner | sign-off electrical |
-| Hold buffers and delay cells | < 8% of cell area | 1.10% (655 hold buffers, 6 other delay cells) | scripts/hold_report.tcl |
-| Skew per domain, SRAM pins included | <= 0.6 ns | 0.463 ns (core_clk, slow); pkt 0.056, rx 0.223, ts 0.050 | scripts/clock_report.tcl |
-| Skew at the core_clk and pkt_clk crossing flops | <= 0.6 ns | 0.259 ns (slow) | scripts/clock_report.tcl |
-| Insertion delay | <= 2.7 ns | 2.469 ns (core_clk, slow, shift) | scripts/clock_report.tcl |
-| Domains matched for shift mode | <= 0.2 ns | 0.187 ns (slow), 0.124 (typ), 0.087 (fast) | scripts/clock_report.tcl |
-| Aspect ratio | <= 1.6 | die 1.228 | scripts/outline_report.tcl |
-| Die area (goal) | <= 2,810,000 um2 | 1857.12 x 1512.00 um, 2,807,965 um2 | sign-off goals |
-| Cells added, removed, moved, resized (goals) | 10, 0, 0, 0 | 10, 0, 0, 0 | sign-off frozen |
-| Nets rerouted (goal) | <= 22 | 22 | sign-off frozen |
-| Reset values, SSS shift adjustment and accumulator control | 0x0000000a, 0x00030103 | read after every reset on the resynthesis and the ECO netlist | scripts/x_check.py |
-| Static IR drop, VDD / VSS | <= 3% | 0.122% / 0.103% at 39.33 mW, fed over all TopMetal2 pins | sign-off ir |
-| DRC, LVS | 0 | 0 violations in 590 rules (release bars; all 862 rules clean on the same database in the development run); LVS PASS | sign-off drc, lvs |
-| Detect pass, `detect_cycles - 650000 / lanes` | <= 7,500 | 222,150 - 216,667 = 5,483 | sign-off bench, workload run |
-| Lanes, sample drops | 3 to 6, 0 | 3, 0 | sign-off bench |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 98.4% lines, 98.0% branches; 29 of 30, 17 of 20 | sign-off coverage, mutants |
-| Instances | about 33,000 (estimate) | 39,640 logic cells at synthesis, buffers and ties aside; 55,446 placed | sign-off size, final report |
-
-runs/release_1_2.rst holds the run's stage times and checks, and
-runs/release_1_1.rst and runs/release_1_0.rst those of the earlier releases.
-The [integration notes](doc/integration.rst) describe the hand-off views,
-which are identical to those of releases 1.0 and 1.1, and what the chip must
-provide.
+Its figures stand in the right-hand column of the table above and in
+runs/release_1_2.rst.
 
 ## Open
 
-No miss is listed in signoff/pending. These are open or weak, though no
-sign-off check fails on them:
+signoff/pending lists one miss, the project's own clock report:
 
+- Clock insertion delay at the slow corner is 3.005 ns on core_clk (shift
+  mode, 2.991 ns in func), 2.789 ns on rx_clk, 2.780 ns on pkt_clk and
+  2.706 ns on ts_clk, against 2.7 ns. The tree builder pads the ungated
+  register tree to the deepest gated branch, which is one gate and up to two
+  buffer levels deeper than release 1.2's tree. Typical and fast pass. Until
+  it closes, release 2.0 cannot be released, and no release run from a clean
+  checkout has been made.
+
+These are open or weak, though no sign-off check fails on them:
+
+- Sign-off's power check puts the SRAMs at 0.25 mW, because it treats A_REN
+  and A_WEN as independent; the RTL run's cycle counts give about 2.2 mW.
+- Four mutants survive (28 of 30 and 18 of 20 are caught): u_correlator.beam_3
+  and the acknowledge synchronizer's first stage never reset,
+  u_rotator.rotated_valid never reset, and u_correlator.lag_base[4] inverted
+  in the preload branch. tests/gating kills lag_base[4] inverted at the flop
+  output but not the mutant as drawn; the others reload before any use. A
+  clock inverted at one input queue entry's gate also survives that bench,
+  since only timing shows a half-cycle capture.
 - Two time stamp cases outside the integration conditions fail on releases
-  1.1 and 1.2 (`make known-misses`): a request four core_clk cycles after a
-  2 ns core reset, and a request after a core reset through which ts_clk
+  1.1, 1.2 and 2.0 (`make known-misses`): a request four core_clk cycles after
+  a 2 ns core reset, and a request after a core reset through which ts_clk
   was stopped, both get the stamp of the request before the reset. The
-  integration notes rule both out (ts_clk must run for 300 ns after
-  core_rst_n falls, and a pass needs a full reference load after a core
-  reset). On the first case release 1.0 gives a fresh stamp 5 ticks later
-  than the stamp rule, a window that the specification does not cover.
-- The release 1.2 reset values suit the full-scale 5-bit reference and the
-  reset period of 20 ms. Their figures come from the reference model
-  (scripts/reset_value_figures.py); the RTL was simulated at the workload's
-  period only.
-- The testbench's core_reset phase with core_clk stopped covers one stop
-  length (1.5 us) and one restart phase, and does not check the stamp's time
-  valid flag.
-- Four mutants survive (29 of 30 and 17 of 20 are caught). None is shown at a
-  port or a register read-back, and none is proved (runs/release_1_0.rst).
-- The time-stamp check's 9.5 ns window for the third ts_clk edge rests on the
-  request path's 8 ns constraint, not on its routed delay.
+  integration notes rule both out.
+- Hold margin at the fast corner is 0.049 ns, just under the 0.05 ns target
+  of the post-route ECO's hold repair.
+- The reset values of release 1.2 rest on the reference model's figures at
+  the reset period of 20 ms; the RTL was simulated at the workload's period
+  only.
 - DRC ran without the density rules, and the block has no metal or active
   fill.
 - The loop filter measures frequency modulo the SSB rate, so the receiver
   must resolve the multiple. The requirements set no pull-in range.
 - The instance count is above the plan's estimate of 33,000.
-- Hold margin at the fast corner is 0.060 ns, near the 0.05 ns target of the
-  post-route ECO's hold repair.
 - The IR drop shows the partition's own grid only, since it is fed over every
   TopMetal2 strap. The chip's bumps are not modelled.
 
@@ -128,13 +139,15 @@ CI runs `.ci/run`, which calls `make ci`, in a clean clone with an empty HOME.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model check, time stamp unit bench, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, the register check's bad case, the listed misses, `signoff run --early`, the floorplan check on a bad layout, and the project's own checks on their bad cases, except the views check, whose bad case needs the final views |
+| `make ci` | the test command: model check, time stamp unit bench, clock gating bench (tests/gating), `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, the register check's bad case, the listed misses, `signoff run --early`, the floorplan check on a bad layout, and the project's own checks on their bad cases, except the views check, whose bad case needs the final views |
 | `make place` | synthesis, floorplan, global placement and placement repair |
 | `make flow` | the flow to GDS: after detailed routing, extraction as sign-off takes it and two ECO rounds (`make eco`) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off, the project's own checks and the bad cases of the views and register checks (hours, outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make release-1-2` | release 1.2 from commit abfaa32 in a worktree under build/, and its own `make signoff --release` (about 2 h on 8 threads) |
 | `make views` | the hand-off views of the final database in build/views (doc/integration.rst); `make views-update` copies the LEF and Liberty files into views/ |
 | `make check-views` | pins of the LEF, the Liberty models and the netlist against each other, and each model's clock-to-output against its corner timed alone; `make check-views-bad` must see it fail on a dropped pin and a model written with two corners loaded |
+| `make power-breakdown` | release 1.2's sign-off power by unit and kind, from the outputs of `make release-1-2` (`make power-breakdown-windows` adds the split between the accumulation stretch and the detect pass) |
+| `sh tests/gating/run.sh` | the clock gating bench: register writes while units idle, single-beat packets and late-ready sinks, each reset alone, queue timing, a reset in mid-pass |
 | `make known-misses` | the listed misses of the time stamp unit bench: the two cases outside the integration conditions must fail, and the release 1.1 fix must pass its case |
 | `python3 scripts/reset_value_figures.py` | the model figures behind the release 1.2 reset values (11 minutes) |
 | `python3 model/generate_cases.py` | regenerates tests/cases (`--check` compares) |
@@ -148,6 +161,7 @@ A clone holds no tags, so releases are named by commit.
 | 1.0 | ffed185 | first release, RTL frozen at 9c14b62, flow from RTL to GDS and hand-off views | runs/release_1_0.rst |
 | 1.1 | 3eb1b58 | core reset clears the time reset synchronizer, metal-only ECO | runs/release_1_1.rst, runs/eco_core_reset.rst |
 | 1.2 | abfaa32 | SSS shift adjustment resets to +10 and loop gain to 3, functional ECO with ten inverters on filler sites | runs/release_1_2.rst, runs/eco_reset_values.rst |
+| 2.0 | not released | power-reduced revision from RTL, development build at 417162a | runs/release_2_0.rst, runs/power_breakdown.rst |
 
 Later RTL changes need a reason from a report, a review or a failing test.
 runs/runs.rst lists every run of the flow.
