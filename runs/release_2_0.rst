@@ -112,6 +112,9 @@ What is open
 Insertion delay at the slow corner stays above 2.7 ns on core_clk, pkt_clk,
 rx_clk and ts_clk (3.005 ns at most, in shift mode). The deepest gated
 branch sets the tree's latency, and the ungated register tree is padded to
-it. The hold margin at the fast corner is 0.049 ns. The views were written
+it. The slow functional timing model's pkt_out_data clock-to-output is
+2.0% below the database timed alone (3.595 against 3.606 ns), at the
+tolerance of the views check. The hold margin at the fast corner is 0.049
+ns. The views were written
 from this build and committed with it. No clean-checkout release run, and
 no rebuild of release 1.2 with `make release-1-2`, was made.

@@ -22,9 +22,10 @@ Release 1.2 at commit abfaa32 is the signed-off design. Main carries release
 2.0, a power-reduced revision of release 1.2 with the same function, ports,
 registers, clocks and modes, laid out anew from RTL. Release 2.0 is not yet
 signed off: its development build passes sign-off (SIGNOFF PASS at 16.30 mW
-against the 31.46 mW goal), but the clock insertion delay at the slow corner
-is 3.005 ns against the 2.7 ns target (signoff/pending), and no release run
-from a clean checkout has been made. `make release-1-2` rebuilds and signs
+against the 31.46 mW goal), but two of the project's own checks miss (the
+clock insertion delay at the slow corner is 3.005 ns against the 2.7 ns
+target, and one timing model is 2.0% off its database), both listed in
+signoff/pending, and no release run from a clean checkout has been made. `make release-1-2` rebuilds and signs
 off release 1.2 from its commit in a worktree under build/.
 
 ## Release 2.0, development build
@@ -87,7 +88,7 @@ runs/release_1_2.rst.
 
 ## Open
 
-signoff/pending lists one miss, the project's own clock report:
+signoff/pending lists two misses, both from the project's own checks:
 
 - Clock insertion delay at the slow corner is 3.005 ns on core_clk (shift
   mode, 2.991 ns in func), 2.789 ns on rx_clk, 2.780 ns on pkt_clk and
@@ -96,6 +97,9 @@ signoff/pending lists one miss, the project's own clock report:
   buffer levels deeper than release 1.2's tree. Typical and fast pass. Until
   it closes, release 2.0 cannot be released, and no release run from a clean
   checkout has been made.
+- The slow functional timing model's pkt_out_data clock-to-output is 2.0%
+  below the database timed alone (3.595 against 3.606 ns), at the 2%
+  tolerance of `make check-views`. The other five models are within 1.8%.
 
 These are open or weak, though no sign-off check fails on them:
 
