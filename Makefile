@@ -139,6 +139,22 @@ known-misses:
 	fi; \
 	exit $$status
 
+# Every register that the RTL resets is known while its reset is asserted with the clocks stopped, and after the
+# release with them running, against the committed list
+.PHONY: reset-state reset-state-bad
+reset-state:
+	python3 scripts/reset_registers.py --check
+	BUILD_DIR=$(abspath build) sh tests/reset_state/run.sh
+
+# The same bench must fail on a copy of the RTL whose rotated_valid has lost its reset
+reset-state-bad:
+	@mkdir -p build/reset_state
+	@BUILD_DIR=$(abspath build) sh tests/reset_state/run.sh --patch tests/cases/reset_state_mutant.patch > build/reset_state/bad.log 2>&1; \
+	status=$$?; tail -n 4 build/reset_state/bad.log; \
+	if [ $$status -eq 0 ]; then echo "the reset state bench passed a register without its reset"; exit 1; fi; \
+	grep -q "unknown u_rotator.rotated_valid" build/reset_state/bad.log || { echo "the reset state bench failed for another reason"; exit 1; }; \
+	echo "the reset state bench failed u_rotator.rotated_valid without its reset, as it must"
+
 # Floorplan and scan targets on the placed design
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \

@@ -27,6 +27,8 @@ run_step() {
 run_step model_check bash -c "python3 model/check_model.py && python3 model/generate_cases.py --check"
 run_step timestamp_unit bash tests/timestamp/run.sh
 run_step gating_bench bash tests/gating/run.sh
+run_step reset_state make reset-state
+run_step reset_state_bad make reset-state-bad
 run_step signoff_function signoff run signoff/sextans_ssb.toml --only lock,design,bench,mutants,coverage \
     --out build/ci/signoff_function
 run_step flow_place make ci-place
