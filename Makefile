@@ -146,14 +146,19 @@ reset-state:
 	python3 scripts/reset_registers.py --check
 	BUILD_DIR=$(abspath build) sh tests/reset_state/run.sh
 
-# The same bench must fail on a copy of the RTL whose rotated_valid has lost its reset
+# The same bench must fail on copies of the RTL in which one register has lost its reset
+RESET_STATE_BAD = rotated_valid:u_rotator.rotated_valid beam_3:u_correlator.beam_3 \
+  acknowledge_sync:u_timestamp.u_acknowledge_sync.sync_meta
 reset-state-bad:
 	@mkdir -p build/reset_state
-	@BUILD_DIR=$(abspath build) sh tests/reset_state/run.sh --patch tests/cases/reset_state_mutant.patch > build/reset_state/bad.log 2>&1; \
-	status=$$?; tail -n 4 build/reset_state/bad.log; \
-	if [ $$status -eq 0 ]; then echo "the reset state bench passed a register without its reset"; exit 1; fi; \
-	grep -q "unknown u_rotator.rotated_valid" build/reset_state/bad.log || { echo "the reset state bench failed for another reason"; exit 1; }; \
-	echo "the reset state bench failed u_rotator.rotated_valid without its reset, as it must"
+	@for case in $(RESET_STATE_BAD); do \
+	  name=$${case%%:*}; register=$${case#*:}; log=build/reset_state/bad_$$name.log; \
+	  BUILD_DIR=$(abspath build) sh tests/reset_state/run.sh --patch tests/cases/reset_state_$$name.patch > $$log 2>&1; \
+	  status=$$?; tail -n 1 $$log; \
+	  if [ $$status -eq 0 ]; then echo "the reset state bench passed $$register without its reset"; exit 1; fi; \
+	  grep -q "unknown $$register\$$" $$log || { echo "the reset state bench failed for another reason, see $$log"; exit 1; }; \
+	  echo "the reset state bench failed $$register without its reset, as it must"; \
+	done
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
