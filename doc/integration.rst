@@ -179,26 +179,28 @@ Each clock port feeds a port buffer, the domain's clock mux and the domain's
 own tree. Balance the chip's clock tree to the insertion delays below, from
 the port to the sinks, in functional mode on the final layout with sign-off's
 extraction. The core_clk figures include the nine SRAM clock pins, which are
-clocked about 0.2 ns ahead of the flops.
+clocked 0.23 to 0.26 ns ahead of the flops' mean at the slow corner.
 
 ========== ======================== ======================== ========================
 Clock      Slow (min / mean / max)  Typical                  Fast
 ========== ======================== ======================== ========================
-core_clk   2.431 / 2.740 / 2.991 ns 1.551 / 1.747 / 1.903 ns 1.076 / 1.193 / 1.299 ns
-pkt_clk    2.661 / 2.740 / 2.766 ns 1.691 / 1.760 / 1.781 ns 1.157 / 1.208 / 1.225 ns
-rx_clk     2.466 / 2.658 / 2.774 ns 1.586 / 1.713 / 1.794 ns 1.093 / 1.183 / 1.242 ns
-ts_clk     2.598 / 2.621 / 2.691 ns 1.653 / 1.671 / 1.725 ns 1.126 / 1.141 / 1.185 ns
+core_clk   2.085 / 2.372 / 2.664 ns 1.344 / 1.533 / 1.711 ns 0.923 / 1.056 / 1.167 ns
+pkt_clk    2.269 / 2.315 / 2.333 ns 1.443 / 1.488 / 1.504 ns 0.981 / 1.017 / 1.029 ns
+rx_clk     2.085 / 2.273 / 2.388 ns 1.341 / 1.467 / 1.543 ns 0.922 / 1.011 / 1.063 ns
+ts_clk     2.235 / 2.263 / 2.359 ns 1.422 / 1.444 / 1.520 ns 0.964 / 0.983 / 1.047 ns
 ========== ======================== ======================== ========================
 
-The slow-corner maxima of core_clk, pkt_clk and rx_clk are above the 2.7 ns
-that the specification allows, which the README lists as open. pkt_clk must
+Every maximum is within the 2.7 ns that the specification allows. In shift
+mode the core_clk maximum is 2.674 ns at the slow corner. pkt_clk must
 reach its pin between 0 and 0.35 ns after core_clk. The two trees are built
 so that their skew at the crossing flops, with that offset at its worst,
-stays within 0.6 ns (0.471 ns at the slow corner). In shift mode scan_clk
-drives all four trees through the clock muxes, and the four domains' mean
-insertion delays are matched within 0.119 ns at the slow corner, 0.088 ns at
-typical and 0.066 ns at fast. The make target clock-report gives these
-figures for every corner and mode.
+stays within 0.6 ns (0.422 ns from core_clk to pkt_clk and 0.462 ns back at
+the slow corner). In shift mode scan_clk drives all four trees through the
+clock muxes, and the four domains' mean insertion delays are matched within
+0.109 ns at the slow corner, 0.091 ns at typical and 0.073 ns at fast. The
+figures come from the view reports (``make views``) of the development
+build of commit b15261d. The make target clock-report gives them for every
+corner and mode.
 
 Supplies and IR drop
 --------------------

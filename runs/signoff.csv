@@ -2,20 +2,20 @@ name,figure,value
 sextans_ssb,bench_detect_cycles,222150
 sextans_ssb,bench_lanes,3
 sextans_ssb,bench_sample_drops,0
-sextans_ssb,cell_area_um2,964608
+sextans_ssb,cell_area_um2,964794
 sextans_ssb,core_area_um2,2.71499e+06
 sextans_ssb,detect_overhead_cycles,5483.33
 sextans_ssb,die_area_um2,2.78691e+06
 sextans_ssb,excepted_endpoints,400
 sextans_ssb,exceptions,26
-sextans_ssb,hold_slack_ns,0.045905
+sextans_ssb,hold_slack_ns,0.045693
 sextans_ssb,max_delays_ns,8
 sextans_ssb,period_ns,8.68
-sextans_ssb,power_mw,15.452
-sextans_ssb,setup_slack_ns,0.109331
+sextans_ssb,power_mw,15.4539
+sextans_ssb,setup_slack_ns,0.085861
 sextans_ssb,synth_cells,48679
 sextans_ssb,timed_endpoints,34550
-sextans_ssb,wire_length_um,2.92353e+06
+sextans_ssb,wire_length_um,2.92399e+06
 sextans_ssb_eco,bench_detect_cycles,222150
 sextans_ssb_eco,bench_lanes,3
 sextans_ssb_eco,bench_sample_drops,0
