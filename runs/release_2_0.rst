@@ -1,31 +1,38 @@
-Release 2.0, development build
-==============================
+Release 2.0
+===========
 
 Release 2.0 is the power-reduced revision of release 1.2, built anew from
-RTL. This record covers its development build: the flow of commit 417162a in
-the development checkout (`make flow`, 19 min 46 s from the first ECO round
-on, about an hour from synthesis on 8 threads), `make views`, then
-`signoff run signoff/sextans_ssb.toml --record` (25 min 51 s) and
-`make own-checks`. No release run from a clean checkout has been made,
-because the clock insertion delay misses its target (signoff/pending).
+RTL. Its release candidate is commit b15261d. The development build of that
+commit (`make flow` on 8 threads, about 57 minutes from synthesis to GDS,
+`make views` in 238 s, then `signoff run signoff/sextans_ssb.toml --record`
+in 30 minutes and `make own-checks`) passed sign-off and every own check:
 
 ```
 SIGNOFF PASS sextans_ssb: 30 passed; not applicable: frozen, levels, faults, record
 ```
+
+A release run from a clean checkout of commit b15261d
+(`make signoff SIGNOFF_FLAGS=--release`) has been started; its verdict is not
+yet recorded here.
 
 Changes and their savings
 -------------------------
 
 Each change was chosen from the breakdown of release 1.2's sign-off power
 (runs/power_breakdown.rst) and predicted in the specification's power plan.
+The measured figures compare the kinds of that breakdown with
+``make power-breakdown`` on the b15261d database and its sign-off outputs
+(``POWER_DB``, ``POWER_SIGNOFF`` and ``POWER_DESIGN`` set to them).
 
 ================================== ================ ================================================
 Change                             Predicted        Measured
 ================================== ================ ================================================
 register clock gates, 76 new       12 to 22 mW      flop clock pins 14.90 to 3.68 mW, clock tree
-(7,062 core_clk flops behind                        above the gates 15.54 to 5.65 mW, branches and
-gates, 269 on the ungated tree)                     gates 1.78 to 2.03 mW: 20.9 mW less
+(7,062 core_clk flops behind                        above the gates 15.54 to 4.81 mW, branches and
+gates, 269 on the ungated tree)                     gates 1.79 to 2.03 mW: 21.7 mW less
 sg13g2_buf_4 leaf buffers          0.8 to 1.2 mW    not measured apart from the gates' saving
+tree rebuilt after the builder,    not predicted    ungated tree 5.65 (417162a) to 4.81 mW
+padding removed                                     (b15261d): 0.84 mW less
 SRAM read enable low while idle    0.3 mW           not measured: sign-off's SRAM figure
                                                     misreads it (below)
 gates at the centre of their       0.3 mW           not measured alone
@@ -33,41 +40,46 @@ sinks, then beside their branch
 downsizing with slack              0.1 mW           logic and data buffers 2.83 to 2.80 mW
 ================================== ================ ================================================
 
-Sign-off's total fell from 39.33 to 16.30 mW. Its SRAM figure fell from 2.49
+Sign-off's total fell from 39.33 to 15.45 mW. Its SRAM figure fell from 2.49
 to 0.25 mW, but that fall is not real: the check weighs each SRAM clock
 energy by the product of pin probabilities, and with A_REN now equal to
 A_MEN and not A_WEN the read condition's probability is squared. The cycle
 counts of the RTL run give about 2.2 mW for the SRAMs, so the block draws
-about 18.2 mW.
+about 17.4 mW.
 
 Before and after
 ----------------
 
 Release 1.2's figures are from its release run (runs/release_1_2.rst),
-release 2.0's from this build. Power is sign-off's, on the workload at the
-typical corner.
+release 2.0's from the development build of b15261d. Power is sign-off's,
+on the workload at the typical corner. Skew, insertion delay and the
+hold-buffer share are from ``make own-checks`` on sign-off's SPEF.
 
 =============================================== ====================== ======================
 Figure                                          Release 1.2            Release 2.0
 =============================================== ====================== ======================
-power, mW                                       39.33                  16.30
-clock / sequential / combinational / macro, mW  17.34 / 16.67 /        7.68 / 5.56 /
+power, mW                                       39.33                  15.45
+clock / sequential / combinational / macro, mW  17.34 / 16.67 /        6.84 / 5.56 /
                                                 2.83 / 2.49            2.80 / 0.25
-internal / switching / leakage, mW              31.01 / 8.30 / 0.015   11.15 / 5.13 / 0.015
-cell area, um2                                  980,796                967,269
-placed cells                                    55,446                 54,605
+internal / switching / leakage, mW              31.01 / 8.30 / 0.015   10.43 / 5.00 / 0.014
+cell area, um2                                  980,796                964,794
+placed cells                                    55,446                 54,647
 logic cells at synthesis                        39,640                 38,080
 die, um                                         1857.12 x 1512.00      1857.12 x 1500.66
-setup func slow / typ / fast, ns                +0.168 / +3.438 /      +0.084 / +3.310 /
-                                                +5.153                 +5.099
-setup shift slow / typ / fast, ns               +6.139 / +6.928 /      +7.042 / +7.431 /
+setup func slow / typ / fast, ns                +0.168 / +3.438 /      +0.086 / +3.325 /
+                                                +5.153                 +5.112
+setup shift slow / typ / fast, ns               +6.139 / +6.928 /      +7.043 / +7.431 /
                                                 +7.377                 +7.648
-hold func and shift slow / typ / fast, ns       +0.196 / +0.125 /      +0.165 / +0.087 /
-                                                +0.060                 +0.049
-hold-buffer share                               1.10%                  1.37%
-core_clk skew, slow                             0.463 ns               0.560 ns
-insertion delay, slow (limit 2.7 ns)            2.469 ns               3.005 ns
-IR drop VDD / VSS                               0.122% / 0.103%        0.086% / 0.124%
+hold func slow / typ / fast, ns                 +0.196 / +0.125 /      +0.185 / +0.104 /
+                                                +0.060                 +0.054
+hold shift slow / typ / fast, ns                +0.196 / +0.125 /      +0.185 / +0.104 /
+                                                +0.060                 +0.046
+hold-buffer share                               1.10%                  1.30%
+core_clk skew, slow                             0.463 ns               0.579 ns
+crossing flops skew, slow                       0.259 ns               0.462 ns
+insertion delay, slow (limit 2.7 ns)            2.469 ns               2.674 ns (core_clk,
+                                                                       shift)
+IR drop VDD / VSS                               0.122% / 0.103%        0.069% / 0.147%
 =============================================== ====================== ======================
 
 Power by unit, mW, with clock cells shared among the units of their sinks
@@ -76,18 +88,18 @@ Power by unit, mW, with clock cells shared among the units of their sinks
 =============== =========== ===========
 Unit            Release 1.2 Release 2.0
 =============== =========== ===========
-ssb_measure     5.007       0.791
-ssb_packet      4.606       0.916
-ssb_accumulator 4.366       1.485
-ssb_rotator     4.212       2.328
-ssb_sss_search  4.009       1.321
-ssb_correlator  3.813       1.517
-ssb_lane (3)    4.985       4.486
-ssb_ingress     1.436       1.084
-ssb_beam_port   5.523       1.710
+ssb_measure     5.007       0.593
+ssb_packet      4.606       0.823
+ssb_accumulator 4.366       1.486
+ssb_rotator     4.212       2.206
+ssb_sss_search  4.009       1.256
+ssb_correlator  3.813       1.451
+ssb_lane (3)    4.985       4.474
+ssb_ingress     1.436       1.050
+ssb_beam_port   5.523       1.473
 (8)
-ssb_timestamp   0.821       0.300
-rest            0.549       0.358
+ssb_timestamp   0.821       0.290
+rest            0.549       0.352
 =============== =========== ===========
 
 Runs
@@ -106,18 +118,12 @@ beside the first buffer of its branch after the tree: a gate that drove 190
 um of wire had given 0.77 ns of delay, 3.272 ns of insertion and 0.824 ns of
 skew at the slow corner, against 2.991 and 0.560 ns after the move.
 
-What is open
-------------
-
-Insertion delay at the slow corner stays above 2.7 ns on core_clk, pkt_clk,
-rx_clk and ts_clk (3.005 ns at most, in shift mode). The deepest gated
-branch sets the tree's latency, and the ungated register tree is padded to
-it. The slow functional timing model's pkt_out_data clock-to-output is
-2.0% below the database timed alone (3.595 against 3.606 ns), at the
-tolerance of the views check. The hold margin at the fast corner is 0.049
-ns. The views were written
-from this build and committed with it. No clean-checkout release run, and
-no rebuild of release 1.2 with `make release-1-2`, was made.
+The build of commit 417162a passed sign-off (16.30 mW, setup +0.084 ns,
+hold +0.049 ns), but its insertion delay at the slow corner stayed above
+2.7 ns on core_clk, pkt_clk, rx_clk and ts_clk (3.005 ns at most, in shift
+mode). The deepest gated branch set the tree's latency, and the ungated
+register tree was padded to it. Its slow functional timing model read 2.0%
+below the database timed alone, at the tolerance of the views check.
 
 Rebuilt clock tree (flow of commit 6ab18b3)
 -------------------------------------------
@@ -176,6 +182,29 @@ stopped for want of the offscreen display setting after the database and
 its extraction were written), it found that one pin within 2%, sized the
 flop up and read no slew or capacitance pin over on its own extraction:
 slow setup +0.086 ns, fast hold +0.054 ns, 4 cells changed, 21 nets routed
-again, 0 routing violations. `make flow` with the third round, the views,
-full sign-off and own checks were not run, and the views and runs/signoff.csv committed are
-those of the 6ab18b3 build.
+again, 0 routing violations. That layout was not signed off; the build
+below is.
+
+Third ECO round (flow of commit b15261d)
+----------------------------------------
+
+`make eco` now runs three rounds, each on the previous round's extraction.
+On a new machine, `make flow` from synthesis took 57 minutes (cts 604 s,
+route 962 s, ECO rounds 518, 513 and 285 s). The rounds' own reports read:
+
+======= ========================= ================ ================ ======= ========
+Round   Pins within 2% of a limit Slow setup (ns)  Fast hold (ns)   Cells   Nets
+                                                                    changed rerouted
+======= ========================= ================ ================ ======= ========
+eco1    8 (6 drivers)             +0.011 to +0.103 +0.009 to +0.053 201     406
+eco2    0                         +0.103 to +0.107 +0.053 to +0.054 28      47
+eco     1 (1 driver)              +0.107 to +0.086 +0.054 to +0.054 4       21
+======= ========================= ================ ================ ======= ========
+
+The third round found u_beam_port[6].u_port.rdata[22] within 2% of its
+capacitance limit, as the run by hand had, and sized it up to
+sg13g2_sdfrbpq_2; every round ended with 0 routing and 0 antenna
+violations. Sign-off then passed with electrical clean at every mode and
+corner, and the own checks passed, the views check's largest model
+difference at -1.9% (func, slow, pkt_out_data[2]).
+

@@ -190,6 +190,26 @@ other files of this folder.
      - 0
      - 0
      - 967,269
+   * - release 2.0, core_clk tree rebuilt after the builder
+       (runs/release_2_0.rst)
+     - 6ab18b3
+     - final, sign-off FAIL on one capacitance pin
+     - 0.109
+     - 0.000
+     - 0.055
+     - 0
+     - 0
+     - 964,608
+   * - release 2.0, ECO with a 2% limit margin and a third round
+       (runs/release_2_0.rst)
+     - b15261d
+     - final, sign-off PASS, own checks
+     - 0.086
+     - 0.000
+     - 0.054
+     - 0
+     - 0
+     - 964,794
 
 Closure by class
 ----------------
