@@ -13,8 +13,8 @@ Release 2.0 has release 1.2's function, ports, registers, clocks and modes,
 so the interface document is unchanged. For the chip it differs in these
 ways:
 
-- It draws 16.30 mW on the workload at the typical corner by sign-off's
-  power check, against 39.33 mW for release 1.2 (about 18.2 mW with the
+- It draws 15.45 mW on the workload at the typical corner by sign-off's
+  power check, against 39.33 mW for release 1.2 (about 17.4 mW with the
   SRAMs at the 2.2 mW that their access counts give, which the check
   underrates), because most registers now sit behind clock gates and
   the clock tree's leaf buffers are smaller. The power of the detect pass
@@ -211,10 +211,10 @@ grid to them over the whole block. TopMetal1 straps, Metal1 rails and Metal5
 straps over each SRAM lie beneath them.
 
 The static IR drop inside the block, fed over every TopMetal2 strap at the
-workload's 16.30 mW, is 0.086% of VDD (1.03 mV) and 0.124% on VSS (1.49 mV).
+workload's 15.45 mW, is 0.069% of VDD (0.82 mV) and 0.147% on VSS (1.76 mV).
 The specification gives 3% per rail for the whole path, and the drops of the
-levels add, so the chip's grid and bumps may take up to 2.91% on VDD and
-2.87% on VSS up to the straps. Because the block was fed over all its straps,
+levels add, so the chip's grid and bumps may take up to 2.93% on VDD and
+2.85% on VSS up to the straps. Because the block was fed over all its straps,
 these figures do not include any spreading from the chip's bump pattern.
 
 Pins and keep-outs

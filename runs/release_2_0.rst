@@ -2,18 +2,38 @@ Release 2.0
 ===========
 
 Release 2.0 is the power-reduced revision of release 1.2, built anew from
-RTL. Its release candidate is commit b15261d. The development build of that
-commit (`make flow` on 8 threads, about 57 minutes from synthesis to GDS,
-`make views` in 238 s, then `signoff run signoff/sextans_ssb.toml --record`
-in 30 minutes and `make own-checks`) passed sign-off and every own check:
+RTL, at commit b15261d.
+
+Release run
+-----------
+
+From a clean clone of commit b15261d, with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt the design from RTL to GDS,
+wrote the hand-off views, ran sign-off with the release bars, the project's
+own checks and the bad cases of the views and register checks:
+
+```
+SIGNOFF PASS sextans_ssb: 31 passed; not applicable: frozen, levels, faults
+check_views failed the dropped pin and the fast model timed with the slow corner loaded, as it must
+x_check failed both reset values of release 1.1, as it must
+make exit 0 after 5324 s
+```
+
+The committed views equalled the rebuilt ones (rebuilt, 7 of 7), and the
+figures agreed with runs/signoff.csv (record, 19 of 19). The ECO rounds'
+reports were the same, byte for byte, as those of the development build of
+the same commit, and so are the figures below. Under the release bars the
+DRC deck ran its 590 base rules; the kit's extra rules are left out of a
+release of over 10,000 cells, and density was not checked.
+
+The development build of that commit (`make flow` on 8 threads, about 57
+minutes from synthesis to GDS, `make views` in 238 s, then
+`signoff run signoff/sextans_ssb.toml --record` in 30 minutes and
+`make own-checks`) had passed the same way, with 862 DRC rules:
 
 ```
 SIGNOFF PASS sextans_ssb: 30 passed; not applicable: frozen, levels, faults, record
 ```
-
-A release run from a clean checkout of commit b15261d
-(`make signoff SIGNOFF_FLAGS=--release`) has been started; its verdict is not
-yet recorded here.
 
 Changes and their savings
 -------------------------
@@ -51,7 +71,7 @@ Before and after
 ----------------
 
 Release 1.2's figures are from its release run (runs/release_1_2.rst),
-release 2.0's from the development build of b15261d. Power is sign-off's,
+release 2.0's from its release run at b15261d. Power is sign-off's,
 on the workload at the typical corner. Skew, insertion delay and the
 hold-buffer share are from ``make own-checks`` on sign-off's SPEF.
 

@@ -203,7 +203,8 @@ other files of this folder.
    * - release 2.0, ECO with a 2% limit margin and a third round
        (runs/release_2_0.rst)
      - b15261d
-     - final, sign-off PASS, own checks
+     - final, sign-off PASS under the release bars from a clean checkout,
+       own checks (release 2.0)
      - 0.086
      - 0.000
      - 0.054

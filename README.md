@@ -18,28 +18,26 @@ development build of commit b15261d.
 
 ## Status
 
-Release 1.2 at commit abfaa32 is the signed-off design. Main carries release
-2.0, a power-reduced revision of release 1.2 with the same function, ports,
-registers, clocks and modes, laid out anew from RTL. Its release candidate is commit b15261d. A
-release run from a clean checkout of that commit
-(`make signoff SIGNOFF_FLAGS=--release`) has been started and has not yet
-given its verdict, so release 2.0 is not yet signed off.
-
-The development build of commit b15261d (`make flow`, `make views`, then
-`signoff run signoff/sextans_ssb.toml --record` and `make own-checks`) passed
-sign-off at every target of the specification, with power at 15.45 mW
-against the goal of 31.46 mW (39.33 mW for release 1.2):
+Release 2.0 at commit b15261d is the signed-off design. It is a
+power-reduced revision of release 1.2 with the same function, ports,
+registers, clocks and modes, laid out anew from RTL, and draws 15.45 mW on
+the workload at the typical corner against the goal of 31.46 mW (39.33 mW
+for release 1.2). From a clean checkout of commit b15261d,
+`make signoff SIGNOFF_FLAGS=--release` gave (runs/release_2_0.rst):
 
 ```
-SIGNOFF PASS sextans_ssb: 30 passed; not applicable: frozen, levels, faults, record
+SIGNOFF PASS sextans_ssb: 31 passed; not applicable: frozen, levels, faults
+check_views failed the dropped pin and the fast model timed with the slow corner loaded, as it must
+x_check failed both reset values of release 1.1, as it must
+make exit 0 after 5324 s
 ```
 
-`make own-checks` passed on sign-off's SPEF (outline, scan flush of all 36
-chains, four-state reset check, clock tree, hold buffers, views), and the
-views and register checks failed their bad cases as they must. The figures
-in the table below are from this build.
+The project's own checks passed in that run on sign-off's SPEF (outline,
+scan flush of all 36 chains, four-state reset check, clock tree, hold
+buffers, views). The figures below are from it. Release 1.2 at commit
+abfaa32 stays buildable with `make release-1-2`.
 
-## Release 2.0, development build of b15261d
+## Release 2.0
 
 Release 2.0 puts 2,624 more core_clk registers and 66 pkt_clk registers
 behind 76 new clock gates, drives the SRAM read enable only on reads,
@@ -94,13 +92,13 @@ runs/release_1_2.rst.
 
 ## Open
 
-- The release run of release 2.0 from a clean checkout of commit b15261d.
+No check of sign-off or of the project's own scripts fails on release 2.0.
+These are open or weak:
+
 - Insertion delay (2.674 ns) and core_clk skew (0.579 ns) at the slow corner
   pass with little margin, as does the slow functional timing model against
-  the 2% tolerance of `make check-views` (largest difference -1.9%, func slow, pkt_out_data[2]).
-
-These are open or weak, though no sign-off check fails on them:
-
+  the 2% tolerance of `make check-views` (largest difference -1.9%, func
+  slow, pkt_out_data[2]).
 - Sign-off's power check puts the SRAMs at 0.25 mW, because it treats A_REN
   and A_WEN as independent; the RTL run's cycle counts give about 2.2 mW.
 - Sign-off's mutant run leaves four survivors (28 of 30 and 18 of 20 are
@@ -169,7 +167,7 @@ A clone holds no tags, so releases are named by commit.
 | 1.0 | ffed185 | first release, RTL frozen at 9c14b62, flow from RTL to GDS and hand-off views | runs/release_1_0.rst |
 | 1.1 | 3eb1b58 | core reset clears the time reset synchronizer, metal-only ECO | runs/release_1_1.rst, runs/eco_core_reset.rst |
 | 1.2 | abfaa32 | SSS shift adjustment resets to +10 and loop gain to 3, functional ECO with ten inverters on filler sites | runs/release_1_2.rst, runs/eco_reset_values.rst |
-| 2.0 | not released | power-reduced revision from RTL, development build at 417162a | runs/release_2_0.rst, runs/power_breakdown.rst |
+| 2.0 | b15261d | power-reduced revision from RTL: clock gates, rebuilt clock tree, SRAM read enable on reads only | runs/release_2_0.rst, runs/power_breakdown.rst |
 
 Later RTL changes need a reason from a report, a review or a failing test.
 runs/runs.rst lists every run of the flow.
