@@ -1,23 +1,54 @@
 # Sextans-SSB functional mode
 
+# Speed grade: SSB_GRADE names it, and every run that reads these constraints sets it. 115m2 is core_clk at 115.2 MHz,
+# 122m88 is core_clk at 122.88 MHz, four times the 30.72 MHz sample clock; pkt_clk is core_clk / 2 at both. Each grade has
+# the specification's setup uncertainty (3% of core_clk and of pkt_clk) and packet port budgets (input 50% and output 45%
+# of pkt_clk; 8.7 and 7.8 ns at 115.2 MHz, as the specification rounds them)
+if {![info exists ::env(SSB_GRADE)]} {
+  error "constraints/func.sdc: SSB_GRADE is not set (115m2 or 122m88)"
+}
+switch -- $::env(SSB_GRADE) {
+  115m2 {
+    set core_period 8.680
+    set core_setup 0.261
+    set pkt_period 17.360
+    set pkt_setup 0.521
+    set pkt_input_budget 8.7
+    set pkt_output_budget 7.8
+  }
+  122m88 {
+    set core_period 8.138
+    set core_setup 0.245
+    set pkt_period 16.276
+    set pkt_setup 0.489
+    set pkt_input_budget 8.138
+    set pkt_output_budget 7.325
+  }
+  default {
+    error "constraints/func.sdc: unknown SSB_GRADE $::env(SSB_GRADE) (115m2 or 122m88)"
+  }
+}
+# The clock unit's divider puts pkt_clk up to 0.35 ns after core_clk at the pins
+set divider_offset 0.350
+
 # Clocks
-create_clock -name core_clk -period 8.680 [get_ports core_clk]
-create_clock -name pkt_clk -period 17.360 [get_ports pkt_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name pkt_clk -period $pkt_period [get_ports pkt_clk]
 create_clock -name rx_clk -period 32.550 [get_ports rx_clk]
 create_clock -name ts_clk -period 100.000 [get_ports ts_clk]
 
 # Uncertainty
-set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
-set_clock_uncertainty -setup 0.521 [get_clocks pkt_clk]
+set_clock_uncertainty -setup $core_setup [get_clocks core_clk]
+set_clock_uncertainty -setup $pkt_setup [get_clocks pkt_clk]
 set_clock_uncertainty -setup 0.977 [get_clocks rx_clk]
 set_clock_uncertainty -setup 3.000 [get_clocks ts_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks {core_clk pkt_clk rx_clk ts_clk}]
 
-# Add the clock unit's divider offset, pkt_clk up to 0.35 ns after core_clk, to every core and packet path in both directions
-set_clock_uncertainty -setup 0.871 -from [get_clocks core_clk] -to [get_clocks pkt_clk]
-set_clock_uncertainty -setup 0.871 -from [get_clocks pkt_clk] -to [get_clocks core_clk]
-set_clock_uncertainty -hold 0.400 -from [get_clocks core_clk] -to [get_clocks pkt_clk]
-set_clock_uncertainty -hold 0.400 -from [get_clocks pkt_clk] -to [get_clocks core_clk]
+# Add the divider offset to every core and packet path in both directions
+set_clock_uncertainty -setup [expr {$pkt_setup + $divider_offset}] -from [get_clocks core_clk] -to [get_clocks pkt_clk]
+set_clock_uncertainty -setup [expr {$pkt_setup + $divider_offset}] -from [get_clocks pkt_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold [expr {0.050 + $divider_offset}] -from [get_clocks core_clk] -to [get_clocks pkt_clk]
+set_clock_uncertainty -hold [expr {0.050 + $divider_offset}] -from [get_clocks pkt_clk] -to [get_clocks core_clk]
 
 # Variation
 set_timing_derate -early -cell_delay 0.95
@@ -50,9 +81,9 @@ set_input_delay {*}$outside -min 0.0 [get_ports {gps_time[*] gps_pps}]
 
 # Packet ports
 set outside [at_mean_arrival pkt_clk]
-set_input_delay {*}$outside -max 8.7 [get_ports {pkt_in_data[*] pkt_in_valid pkt_in_first pkt_out_ready}]
+set_input_delay {*}$outside -max $pkt_input_budget [get_ports {pkt_in_data[*] pkt_in_valid pkt_in_first pkt_out_ready}]
 set_input_delay {*}$outside -min 0.0 [get_ports {pkt_in_data[*] pkt_in_valid pkt_in_first pkt_out_ready}]
-set_output_delay {*}$outside -max 7.8 [get_ports {pkt_in_ready pkt_out_data[*] pkt_out_valid pkt_out_first}]
+set_output_delay {*}$outside -max $pkt_output_budget [get_ports {pkt_in_ready pkt_out_data[*] pkt_out_valid pkt_out_first}]
 set_output_delay {*}$outside -min 0.0 [get_ports {pkt_in_ready pkt_out_data[*] pkt_out_valid pkt_out_first}]
 
 # Scan ports

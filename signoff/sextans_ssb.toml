@@ -1,77 +1,16 @@
-include = "signoff/sextans_ssb.limits.toml"
+# Sextans-SSB at 115.2 MHz: core_clk 8.68 ns, pkt_clk 17.36 ns
+include = ["signoff/sextans_ssb.limits.toml", "signoff/sextans_ssb_partition.toml"]
 design = "design.json"
-# pkt_clk is core_clk divided by 2 and edge-aligned at the pins, timed as a synchronous pair
-related_clocks = [["core_clk", "pkt_clk"]]
-
-# The flow's build folder; -D build=FOLDER judges another build
-[vars]
-build = "build/sextans_ssb"
-
-[files]
-synth = "$build/synth.v"
-odb = "$build/final.odb"
-gds = "$build/final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SSB_GRADE = "115m2" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# Scan ports, shifted by the tester at 25 MHz
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 16.0]
-output_ns = [0.0, 16.0]
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ingress.write_gray", "u_ingress.read_gray", "u_ingress.drop_gray"]
-reason = "Gray-coded FIFO pointers and drop count, one bit changes per source clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_timestamp.request", "u_timestamp.acknowledge"]
-reason = "toggle request and acknowledgement of the time stamp snapshot"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ingress.memory"]
-to = ["u_ingress.word_gap", "u_ingress.word_i", "u_ingress.word_q"]
-reason = "FIFO words, read only after the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_timestamp.hold_second", "u_timestamp.hold_tick", "u_timestamp.hold_time_valid", "u_timestamp.hold_holdover"]
-to = ["u_timestamp.stamp_second", "u_timestamp.stamp_tick", "u_timestamp.stamp_time_valid", "u_timestamp.stamp_holdover"]
-reason = "holding register, stable from the acknowledgement toggle until the next request"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "pkt_rst_n", "rx_rst_n", "ts_rst_n"]
-reason = "raw reset pins, asserted asynchronously and released through two-stage synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_ingress.write_enable", "u_timestamp.time_link_up"]
-reason = "the far end's out-of-reset flag, which resets the near end of the crossing through a synchronizer"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement"
+vars = { SSB_GRADE = "115m2" }
 
 # Release 2.0 is the power-reduced revision of release 1.2, whose final netlist draws 39.33 mW on the workload at the
 # typical corner. The next base-layer revision of the chip budgets 20% less for the block.
@@ -79,11 +18,3 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 figure = "power_mw"
 max = 31.46
 
-# Hand-off views, as make views writes them from the final database
-[[rebuilt]]
-committed = "views/sextans_ssb.lef"
-built = "$build/../views/sextans_ssb.lef"
-
-[[rebuilt]]
-committed = "views/sextans_ssb_*.lib"
-built = "$build/../views/sextans_ssb_*.lib"
