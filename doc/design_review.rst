@@ -349,3 +349,156 @@ Found in the release 2.0 layouts
        clock tree).
      - scripts/clock_report.tcl (make clock-report: insertion, skew,
        crossing flops and shift-mode means at every corner)
+
+Speed grade review
+------------------
+
+The section on speed grades was worked through by a reviewer who had only
+the requirements and the plan, with these cases: the release 2.0 worst path
+at 8.138 ns with the prefetch, the prefetch with two samples of one beam 15
+and 16 cycles apart, the loop filter update for the last SSS sample and the
+one after it, the core/pkt crossing at 61.44 MHz with the divider offset at 0
+and at 0.35 ns, hold at the fast corner in shift mode, the 115.2 MHz grade's
+throughput with the added stages, and the clock tree, SRAM and clock gate
+budgets. The prefetch order, the loop filter reads, the crossing arithmetic,
+the clock and port table, the cycle counts, the sample intervals, the SRAM
+inputs and the prefetch gate's enable came out clean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The prefetch's gain could not be checked: the plan named neither the
+       source of the correlation product nor the paths that stay, and the
+       release 1.2 figure moved to 8.138 ns is -0.358 ns before the 0.23 to
+       0.40 ns of skew that release 2.0 showed.
+     - high
+     - The plan names the product's register and gives the three remaining
+       paths, with the measured slack of the add path after the clock tree.
+     - sign-off timing at 122.88 MHz, and the class table of the 3.0
+       database in runs/speed_grade_timing.rst
+   * - S2
+     - The plan gave two minimum intervals between takes (12 cycles in the
+       section on sample ingress, the lookahead's eight in the prefetch
+       argument). At 8 cycles a take would reload take_correlate under the
+       previous take's fetches.
+     - medium
+     - The plan takes the 12-cycle minimum of the section on sample ingress
+       at both grades, so a take lands on step 13 of the one before.
+     - case=dft_offset with stall=30 at 8.68 and 8.138 ns. A copy of the RTL
+       that fetches C_im and C_re on the wrong steps fails test=alias (7
+       errors), so the bench sees a misplaced fetch.
+   * - S3
+     - The loop engine's latency is not stated, so the rule that the new
+       increment acts from the sample after next cannot be checked against
+       the minimum take interval from the plan alone.
+     - medium
+     - None for 3.0: the loop engine and every cycle count are release
+       2.0's, and at 122.88 MHz every interval between takes is at least as
+       long in cycles. The latency stays underived in the plan.
+     - test=alias and test=framing at both periods
+   * - S4
+     - The plan builds the pkt_clk branch to the crossing flops 0.175 ns
+       early, but none of the rebalancing steps builds it, and step 6 delays
+       the whole pkt_clk tree, which could take the crossing skew to 0.65 ns.
+     - medium
+     - None in the flow. The crossing skew is measured, not built.
+     - make clock-report, crossing flops at every corner (release 2.0: 0.422
+       and 0.462 ns against 0.6 ns)
+   * - S5
+     - The crossing text gave the divider offset's effect for pkt_clk to
+       core_clk only. From core_clk to pkt_clk the offset delays the capture
+       edge and gives time.
+     - low
+     - The plan gives setup and hold per direction at both offsets.
+     - the constraints' 0.839 and 0.400 ns uncertainties, which cover every
+       case of the table
+   * - S6
+     - Hold in shift mode at the fast corner was not derived: the delay
+       cells' scaling to the fast corner, the cross-domain paths that shift
+       mode times, and one hold-area figure on one base were missing.
+     - medium
+     - None in the plan; the figures are measured.
+     - sign-off hold at every corner in both modes, the views' hold reports
+       per mode and corner with the hold-buffer share
+   * - S7
+     - The detect pass budget has no term for accumulator stalls or the
+       opening time stamp, so the worst case of a pass that meets several
+       beams' windows is not derived.
+     - high
+     - None for 3.0, whose cycles are release 2.0's. The plan now says that
+       the worst case is not derived. Listed as open.
+     - test=workload, FIGURE detect_cycles at both periods (222,150)
+   * - S8
+     - The lane's bias load puts a 2:1 select behind the add, so the net
+       gain (about 0.4 ns) left a thin margin that the plan did not state.
+     - medium
+     - The plan states the net gain and the measured slack after the clock
+       tree (+0.133 ns).
+     - sign-off timing at 122.88 MHz
+   * - S9
+     - The insertion budget named a branch with two levels below its gate,
+       while the deepest is the sss_search store branch with five, which
+       comes to 2.39 to 2.67 ns before the setup delays.
+     - medium
+     - The plan gives the budget from the routed database's deepest sink.
+     - make clock-report, insertion at every corner
+   * - S10
+     - The skew budget took a 0.3 ns ungated spread where the plan gives
+       0.42 ns, and left out the setup delays of up to 0.15 ns, so on the
+       plan's own terms skew came to 0.67 to 0.70 ns.
+     - medium
+     - The plan gives the skew budget from the routed database's sinks.
+     - make clock-report, skew at every corner, SRAM pins included
+   * - S11
+     - The SRAM read's 0.526 ns loss and its 0.182 ns slack left about 0.8
+       ns of wire and skew unexplained.
+     - low
+     - The plan gives the measured skew of that path (0.206 ns).
+     - sign-off timing at 122.88 MHz
+   * - S12
+     - The clock gate enable argument (six levels, more than 5 ns to spare)
+       did not match the measured 0.885 ns worst, and the port-fed pkt_clk
+       gates were not covered.
+     - low
+     - The plan names the register decodes as the worst enables and gives
+       the port-fed gates' budget.
+     - sign-off timing at both grades
+   * - S13
+     - The phase update's margin was asserted on a data-path estimate
+       without the derate, and no one-cycle fallback was named.
+     - high
+     - The plan gives the measured slack after the clock tree (+0.131 ns)
+       and names the fallback.
+     - sign-off timing at 122.88 MHz
+   * - S14
+     - Synchronizer MTBF at 122.88 MHz is not addressed, and core_clk is
+       exactly four times rx_clk there.
+     - medium
+     - None. The kit's Liberty gives no metastability data, so no MTBF is
+       computed at either grade. Listed as open.
+     - none
+   * - S15
+     - The grade difference was quoted as 0.542 ns without the change of
+       uncertainty.
+     - low
+     - 0.526 ns on core_clk paths, 0.510 ns on the crossing.
+     - the clock table
+   * - S16
+     - The correlation sums are 40 bits in the section on the accumulator
+       and 34 bits in the prefetch.
+     - low
+     - The plan shows that 34 bits hold C exactly.
+     - test=workload and the cases, whose results the model checks
+   * - S17
+     - Static IR drop at the faster grade's activity was not addressed.
+     - low
+     - None needed in the plan.
+     - sign-off's ir check in the 122.88 MHz configuration, whose workload
+       runs at 8.138 ns

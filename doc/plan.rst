@@ -8,7 +8,8 @@ and SSS symbols coherently over SSB periods, and runs a detect pass that finds
 the PSS timing, the physical cell identity (PCI) and the measurements of each
 beam. Results leave as packets on a 32-bit valid/ready port, and configuration
 arrives on a port of the same kind. The block is one flat level,
-``sextans_ssb``, in IHP SG13G2 at 115.2 MHz. Ports, packets and registers are
+``sextans_ssb``, in IHP SG13G2, at two speed grades: 115.2 MHz and 122.88 MHz
+(section on speed grades). Ports, packets and registers are
 in the interface document, which this specification does not repeat.
 
 Data flow
@@ -706,6 +707,245 @@ the worst hold paths coincide. In the clean-checkout sign-off run the worst
 hold path at the slow corner in both modes is the chain hop from
 u_sss_search.store[38][15] to the SCD pin of
 u_beam_port[0].u_port.request_addr[8], at +0.196 ns.
+
+Speed grades
+------------
+
+The block has two speed grades on one database and one set of views. At
+115.2 MHz core_clk is 8.68 ns; at 122.88 MHz, four times the 30.72 MHz sample
+clock, it is 8.138 ns. pkt_clk is core_clk / 2 at both grades, edge-aligned
+at the pins, with the clock unit's divider placing it 0 to 0.35 ns after
+core_clk. rx_clk (30.72 MHz), ts_clk (10 MHz) and scan_clk (25 MHz) do not
+change. The flow closes the 122.88 MHz grade from synthesis on, and the
+115.2 MHz grade is then met with 0.526 ns more on every core_clk path (0.542
+ns of period less 0.016 ns of uncertainty) and 0.510 ns more on the
+core/pkt crossing.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup uncertainty is 3% of each period, the packet ports' input budget
+50% and their output budget 45% of pkt_clk, counted from the registers' mean
+clock arrival. At 115.2 MHz the specification rounds the port budgets to 8.7
+and 7.8 ns. constraints/func.sdc holds both grades; SSB_GRADE selects one
+(115m2 or 122m88), and each sign-off configuration sets it for its modes.
+
+============================== =============== ===============
+Item                           115.2 MHz       122.88 MHz
+============================== =============== ===============
+core_clk period                8.680 ns        8.138 ns
+core_clk setup uncertainty     0.261 ns        0.245 ns
+pkt_clk period                 17.360 ns       16.276 ns
+pkt_clk setup uncertainty      0.521 ns        0.489 ns
+packet input budget            8.7 ns          8.138 ns
+packet output budget           7.8 ns          7.325 ns
+core/pkt setup uncertainty     0.871 ns        0.839 ns
+core/pkt hold uncertainty      0.400 ns        0.400 ns
+cycles per sample              15              16
+============================== =============== ===============
+
+The core/pkt setup uncertainty is pkt_clk's plus the 0.35 ns divider offset,
+and the hold uncertainty the 50 ps of every clock plus the same offset, in
+both directions.
+
+Crossing budget
+~~~~~~~~~~~~~~~
+
+Every pkt_clk edge coincides with a core_clk edge. A core_clk to pkt_clk
+path that starts on the core_clk edge between two pkt_clk edges, and a
+pkt_clk to core_clk path, have one core_clk period, and the timer allows
+them 8.138 - 0.839 = 7.299 ns at 122.88 MHz (7.809 ns at 115.2 MHz) before
+the library setup time and the skew between the two flops. The divider
+offset moves only the pkt_clk edge, so its effect depends on the direction:
+
+=========================== ============== ==============
+Time before setup and skew  Offset 0       Offset 0.35 ns
+=========================== ============== ==============
+core_clk to pkt_clk, setup  7.649 ns       7.999 ns
+pkt_clk to core_clk, setup  7.649 ns       7.299 ns
+core_clk to pkt_clk, hold   0.05 ns needed 0.40 ns needed
+pkt_clk to core_clk, hold   0.05 ns needed 0.05 ns needed
+=========================== ============== ==============
+
+The 0.839 ns setup and 0.400 ns hold uncertainties cover every case. The
+crossing flops' skew target of 0.6 ns holds at both grades. On release 2.0's
+database at 122.88 MHz the worst core to pkt path had 1.485 ns of setup
+slack (runs/speed_grade_timing.rst).
+
+Sample timeline
+~~~~~~~~~~~~~~~
+
+A sample arrives every 130.2 ns, 15 core_clk cycles at 115.2 MHz and 16 at
+122.88 MHz. The rotator and the accumulator take a sample every 12 core_clk
+cycles at the most (section on sample ingress), at both grades, so takes are
+at least 12 cycles apart whatever the sample clock. The accumulator's step
+chain runs steps 2 to 17 after each take, and a take's state (take_beam,
+take_correlate) is loaded at the take itself, so a take at the minimum
+interval lands on step 13 of the one before. For the same sample stream
+every interval between takes is at least as many core_clk cycles at 122.88
+MHz as at 115.2 MHz. The bench runs the same cases at both periods, the FIFO
+stall case (case=dft_offset with stall=30) included.
+
+Accumulator prefetch
+~~~~~~~~~~~~~~~~~~~~
+
+The read-modify-write of C_re and C_im is the one path class that placement
+and sizing cannot close at 122.88 MHz (runs/speed_grade_timing.rst): an 8:1
+select of the beams' 34-bit sums, the select's fanout to 68 mux inputs, a
+34-bit add and the fanout of the result to 16 registers. The accumulator
+therefore fetches the sum that the next accumulate step adds to one cycle
+ahead, into a 34-bit register (prefetch_value, behind its own clock gate
+with the enable take_correlate and steps 8 to 11). The correlation product
+that the add takes is a register of the rotator, loaded on its rotation steps
+8 to 11 behind its own gate, so it reaches the add straight from a flop. The
+sums are 34 bits wide, which holds C exactly: each word adds two products of
+at most 2,047 x 2,896 in magnitude, so 512 words stay below 6.1e9, under
+2^33. The fetch and the add fall on these steps:
+
+====== ================ ============================ ========================
+Step   fetch            add and write at step's end  sum written just before
+====== ================ ============================ ========================
+8      C_re of the take none                         cleared at step 7 (first
+                                                     PSS sample only)
+9      C_im             C_re += product of step 9    none
+10     C_re             C_im += product of step 10   C_re at end of step 9
+11     C_im             C_re += product of step 11   C_im at end of step 10
+12     none             C_im += product of step 12   none
+====== ================ ============================ ========================
+
+Each fetch reads its sum one cycle after the last write to it, so no add
+misses the one before it. The fetch reads the sum one cycle earlier than the
+add did in release 2.0; the two differ only where the sum is written at the
+end of the cycle between them, which the table excludes for the take's own
+adds, and which another take's clear (its step 7) or adds (its steps 9 to 12)
+could do only with takes under five cycles apart, against the minimum of 12. The beam is take_beam on step
+8, which read_beam takes on that step, and read_beam after it, so the fetches
+and the writes name the same beam. The correlation product arrives on the
+steps it did, and the writes, the loop filter's reads of the updating beam's
+sums on steps 13 to 17 and the cycle counts do not change. For two samples of
+one beam 15 cycles apart, the last write of C_re (end of step 11) and the
+next fetch of C_re (step 8 of the second take) are 12 cycles apart, 13 at
+16 cycles a sample, and the same holds for C_im. The stage adds 35
+flops and one clock gate and no cycle: the detect pass and throughput are
+those of release 2.0 at both grades.
+
+Three paths remain. prefetch_value and the product go through the 34-bit add
+and the clear select to the 16 sum registers, read_beam and read_imaginary
+go through the write decode to the sums' gate enables, and take_beam,
+read_beam and prefetch_imaginary go through the 8:1 and 2:1 selects into
+prefetch_value. On the first 8.138 ns layout with the prefetch, after the
+clock tree (placement estimate, slow corner), the first had +0.366 ns with
+0.255 ns of skew, which the routed repair and the sign-off run measure
+again, and the other two end on paths that do not show among the failing
+ones.
+
+For the last SSS sample of an SSB the loop filter reads the beam's C_re on
+step 13 and C_im on step 14, after the writes at the ends of steps 11 and
+12, as before. For the sample after it, the take is another window sample or
+none, and the held loop update is applied after its phase step, as release
+2.0 does.
+
+Lane accumulate
+~~~~~~~~~~~~~~~
+
+Each lane adds a product pair to its two 32-bit totals on every step of a
+group, and a group's first add starts from the bias. In release 2.0 the
+select between the bias and the total stood at the start of the add, and
+first_add drove its 64 select inputs through a buffer tree, about 0.6 ns
+ahead of the 32-bit carry on the path to the result and total registers.
+Placement and sizing left this class 0.275 ns short at the clock tree stage
+of the 8.138 ns flow (runs/speed_grade_timing.rst). The total now takes the
+bias on the cycle before a group's first add (step_mul with first_mul, which
+the correlator qualifies only alongside lane_step), and the add reads the
+total alone. That load wins over the last add of the group before, whose sum
+goes only to the result register, which takes the add's output directly. The
+total register gains a 2:1 select behind the add, about 0.2 ns, so the net
+gain is about 0.4 ns. On the first 8.138 ns layout with the change, after
+the clock tree, the class had +0.133 ns (u_lane[1].u_lane.total_re[1] to
+result_re[31], 0.254 ns of skew). The cycle counts do not change.
+
+Detect pass
+~~~~~~~~~~~
+
+The pass counts core_clk cycles: groups of 256 cycles and their switching,
+the time stamp at its start, and one stall for each cycle that the
+accumulator takes a beam SRAM. Both added stages keep every cycle of release
+2.0, and a slower sample rate in core_clk cycles can only lower the number
+of accumulator accesses during a pass. The bench configuration (3 lanes)
+gives 222,150 cycles at both grades, 5,483 above 650,000 / 3 and within the
+7,500 limit. The cycle budget above leaves out the stall term and the time
+stamp's handshake on ts_clk, so the worst case of a pass that meets several
+beams' windows is not derived. The bench's cases bound it only for their
+own timing.
+
+Per-beam phase update
+~~~~~~~~~~~~~~~~~~~~~
+
+The requirements fix the phase update to one beam a cycle: an 8:1 select of
+the 24-bit phases and increments by select_beam, a 24-bit add, and for the
+increment the loop update's 24-bit add and a compare of select_beam with the
+held beam. On release 2.0's database at 122.88 MHz its worst path
+(select_beam[0] to g_beam[0].increment_value[22]) missed by 0.293 ns, with
+0.345 ns of skew between the ungated select_beam and the gated increment
+register, on cells that power recovery had downsized against 8.68 ns. The
+flow now repairs and recovers against 8.138 ns. On the first 8.138 ns layout,
+after the clock tree, the class had +0.131 ns (select_beam[1] to
+g_beam[6].phase_value[23], 0.355 ns of skew), so it stays one cycle. If it
+did not close, a copy of select_beam on the increment registers' branch
+would take the skew off, still within one cycle.
+
+SRAM paths
+~~~~~~~~~~
+
+The SRAM read has 6.45 ns of clock to output at the slow corner, 6.77 ns
+with the 5% derate. The SRAM clock pins lead the flops' mean by 0.2 ns, so
+the capture register at the pins has 8.138 + 0.2 - 0.245 - 6.77 = 1.32 ns at
+122.88 MHz for its setup time (about 0.33 ns), the wire from the pin and the
+skew to its own clock pin, 0.526 ns less than at 115.2 MHz. On release 2.0's
+database this path had 0.182 ns of slack at 122.88 MHz, with 0.206 ns of
+skew from the SRAM's clock pin to the capture register's, so the SRAM pin
+took its clock about 0.2 ns before the flops' mean but the capture register
+about 0.4 ns after it. The capture registers stay at the pins and the 0.2 ns
+lead stays. The SRAM inputs come
+straight from beam port registers; the early clock costs them 0.2 ns of
+setup and gives them 0.2 ns of hold, and they had 2.96 ns of setup slack.
+
+Clock gate enables
+~~~~~~~~~~~~~~~~~~
+
+A gate's CLK pin leads its flops by its branch's insertion delay, 0.54 to
+0.79 ns at the slow corner, and its latch needs the enable before that
+earlier edge. The deepest enables are register decodes, an address compare
+and a few levels of AND and OR: on release 2.0's database the worst
+(u_packet.reg_addr[6] to u_accumulator.g_count[3]'s gate) had 0.885 ns at
+122.88 MHz, 1.411 ns at 115.2 MHz. The two pkt_clk gates fed from the
+pkt_in_valid and pkt_out_ready ports have 16.276 - 8.138 - 0.489 - 0.79 =
+6.86 ns less the latch setup. The prefetch gate's enable is take_correlate
+and four step flops through an OR and an AND.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+At 8.138 ns the skew between a late launch and an early capture is setup
+lost: on release 2.0's database at 122.88 MHz, every failing path class had
+0.23 to 0.40 ns of it, from control flops on the late end of the ungated
+register tree into gated datapath registers. The budgets, at the slow corner
+after routing, measured on the routed database:
+
+- Insertion delay: port buffer, clock mux and trunk buffer 0.52 ns, five
+  buffer levels above the gates 0.85 ns, the buffer that drives a gate 0.15
+  ns, the gate 0.21 ns, two buffer levels below it 0.40 ns and routing 0.12 to
+  0.28 ns, 2.25 to 2.41 ns for the deepest branch before any delay cell. The
+  build holds the slow-corner insertion delay to 2.65 ns, 0.05 ns inside the
+  2.7 ns limit.
+- Skew: the SRAM clock lead 0.2 ns, the ungated register tree's spread about
+  0.3 ns after routing and the gated branches' 0.05 ns balance tolerance
+  about the target give about 0.55 ns. The build holds core_clk skew to 0.55
+  ns, 0.05 ns inside the 0.6 ns limit.
+
+Release 2.0 passed these limits by 26 and 21 ps; the margins above are what
+the flow's balancing steps control, and the sign-off run at both grades
+measures them.
 
 Modes and scan
 --------------
