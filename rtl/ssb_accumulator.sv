@@ -110,6 +110,8 @@ module ssb_accumulator (
     logic [2:0]  read_beam;
     logic        read_imaginary;
     logic signed [SUM_BITS-1:0] read_value;
+    logic        prefetch_imaginary;
+    logic signed [SUM_BITS-1:0] prefetch_value;
     logic signed [SUM_BITS-1:0] sum_next;
     logic [7:0]  re_load;
     logic [7:0]  im_load;
@@ -475,10 +477,39 @@ module ssb_accumulator (
 
     assign read_value = read_imaginary ? sum_im[read_beam] : sum_re[read_beam];
 
+    // Fetch the sum that the next accumulate step adds to one cycle ahead, so that the select of the eight beams'
+    // sums and the 34-bit add fall in separate cycles: the taking beam's C_re on steps 8 and 10, for the adds of
+    // steps 9 and 11, and its C_im on steps 9 and 11, for those of steps 10 and 12. Each fetch follows the write of
+    // the add before it on the same sum by one cycle (C_re written at the end of step 9 is fetched on step 10). The
+    // beam is the one that the adds write: take_beam on step 8, as read_beam takes it, and read_beam after.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prefetch_imaginary <= 1'b0;
+        end else begin
+            prefetch_imaginary <= step[8] | step[10];
+        end
+    end
+
+    logic [2:0] prefetch_beam;
+    logic prefetch_clock;
+
+    assign prefetch_beam = step[8] ? take_beam : read_beam;
+
+    ssb_clock_gate u_prefetch_gate (
+        .clk         (clk),
+        .enable      (take_correlate & (|step[11:8])),
+        .test_enable (test_enable),
+        .gated_clk   (prefetch_clock)
+    );
+
+    always_ff @(posedge prefetch_clock) begin
+        prefetch_value <= prefetch_imaginary ? sum_im[prefetch_beam] : sum_re[prefetch_beam];
+    end
+
     // Accumulate C_re and C_im in the beam's own pair of sums
     assign accumulate = take_correlate & (|step[12:9]);
     assign clear_sums = step[7];
-    assign sum_next = clear_sums ? '0 : read_value + SUM_BITS'(signed'(correlation_product));
+    assign sum_next = clear_sums ? '0 : prefetch_value + SUM_BITS'(signed'(correlation_product));
 
     always_comb begin
         for (int b = 0; b < BEAMS; b++) begin

@@ -54,7 +54,6 @@ module ssb_lane #(
   logic [24:0] partial_sum_im;
   logic [24:0] partial_carry_im;
   logic        step_add;
-  logic        first_add;
   logic        last_add;
 
   logic [31:0] total_re;
@@ -284,21 +283,25 @@ module ssb_lane #(
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_add <= 1'b0;
-      first_add <= 1'b0;
       last_add <= 1'b0;
     end else begin
       step_add <= step_mul;
-      first_add <= first_mul;
       last_add <= last_mul;
     end
   end
 
-  // Accumulate the products of one group
-  assign next_re = (first_add ? GROUP_BIAS : total_re) + 32'(partial_sum_re) + 32'(partial_carry_re);
-  assign next_im = (first_add ? GROUP_BIAS : total_im) + 32'(partial_sum_im) + 32'(partial_carry_im);
+  // Accumulate the products of one group. The total starts from the bias: it is loaded with the bias on the cycle
+  // before a group's first add (step_mul and first_mul, which lane_first qualifies only alongside lane_step), so
+  // that the add itself takes no select and the select's fanout stays off the add. That load wins over the last add
+  // of the group before, whose sum goes to the result, not to the total.
+  assign next_re = total_re + 32'(partial_sum_re) + 32'(partial_carry_re);
+  assign next_im = total_im + 32'(partial_sum_im) + 32'(partial_carry_im);
 
   always_ff @(posedge lane_clk) begin
-    if (step_add) begin
+    if (step_mul && first_mul) begin
+      total_re <= GROUP_BIAS;
+      total_im <= GROUP_BIAS;
+    end else if (step_add) begin
       total_re <= next_re;
       total_im <= next_im;
     end
