@@ -4,6 +4,9 @@ DESIGN_JSON ?= design.json
 BUILD ?= build/sextans_ssb
 
 export SSB_BUILD_DIR := $(BUILD)
+# Speed grade of the constraints wherever a target reads them outside sign-off, whose configurations set their own:
+# 122.88 MHz, which the flow closes (flow/settings.tcl) and which binds the 115.2 MHz grade too
+export SSB_GRADE := 122m88
 export QT_QPA_PLATFORM := offscreen
 
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1))
@@ -76,13 +79,22 @@ finish: eco
 
 flow: finish
 
-# Everything from a clean checkout to GDS and the hand-off views, then sign-off and the project's own checks; hours, so
-# outside CI. The views come first, since sign-off compares the committed ones with them. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv after a change that moves the figures.
+# Everything from a clean checkout to GDS and the hand-off views, then sign-off at both speed grades, side by side, and
+# the project's own checks; hours, so outside CI. The views come first, since sign-off compares the committed ones with
+# them. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures, and then the two grades
+# run one after the other, since both write that file.
 SIGNOFF_FLAGS ?=
 signoff: finish views
 	@status=0; \
+	case "$(SIGNOFF_FLAGS)" in *--record*) ;; *) \
+	  signoff run signoff/sextans_ssb_122m88.toml --out build/signoff/full_122m88 $(SIGNOFF_FLAGS) \
+	    > build/signoff_122m88.log 2>&1 & faster=$$!;; \
+	esac; \
 	signoff run signoff/sextans_ssb.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	if [ -n "$${faster:-}" ]; then wait $$faster || status=1; else \
+	  signoff run signoff/sextans_ssb_122m88.toml --out build/signoff/full_122m88 $(SIGNOFF_FLAGS) \
+	    > build/signoff_122m88.log 2>&1 || status=1; fi; \
+	echo "== sign-off at 122.88 MHz (build/signoff_122m88.log)"; tail -n 12 build/signoff_122m88.log; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-views-bad || status=1; \
 	$(MAKE) x-check-register-bad || status=1; \
@@ -98,6 +110,16 @@ release-1-2:
 	git worktree add --detach $(RELEASE_1_2) $(RELEASE_1_2_COMMIT)
 	$(MAKE) -C $(RELEASE_1_2) signoff SIGNOFF_FLAGS=--release
 
+# Release 2.0 rebuilt from its commit in a worktree of its own and signed off there at 115.2 MHz, as its README describes
+RELEASE_2_0_COMMIT = b15261dab2884cb2d7b6880451382a1bd0e41b63
+RELEASE_2_0 = build/release_2_0
+.PHONY: release-2-0
+release-2-0:
+	if [ -d $(RELEASE_2_0) ]; then git worktree remove --force $(RELEASE_2_0); fi
+	git worktree prune
+	git worktree add --detach $(RELEASE_2_0) $(RELEASE_2_0_COMMIT)
+	$(MAKE) -C $(RELEASE_2_0) signoff SIGNOFF_FLAGS=--release
+
 # Flow through global placement, with the checks that CI holds it to
 ci-place: place_global
 	for mode in func shift flow; do \
@@ -107,9 +129,10 @@ ci-place: place_global
 	python3 scripts/check_floorplan.py --def $(BUILD)/place_global.def --floorplan-def $(BUILD)/floorplan.def \
 	  --chains $(BUILD)/scan_chains.txt --settings flow/settings.tcl --global-placement
 
-# Constraints and taps of the placed design in every mode and corner
+# Constraints and taps of the placed design in every mode and corner, at each speed grade
 early: place_global
 	signoff run signoff/sextans_ssb.toml --early $(BUILD)/place_global.odb --out build/signoff/early
+	signoff run signoff/sextans_ssb_122m88.toml --early $(BUILD)/place_global.odb --out build/signoff/early_122m88
 
 # Continuous integration, the test command
 ci:

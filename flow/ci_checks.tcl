@@ -25,7 +25,8 @@ set block [ord::get_db_block]
 
 # Constraints of the mode
 set sdc $::env(SSB_SDC)
-puts "ci: reading $sdc"
+set ::env(SSB_GRADE) $flow_grade
+puts "ci: reading $sdc at grade $flow_grade"
 sta::redirect_file_begin $build_dir/logs/ci_sdc.txt
 read_sdc $sdc
 sta::redirect_file_end

@@ -42,7 +42,7 @@ proc read_parasitic_settings {} {
 
 # Open the database of an earlier stage with its libraries and constraints
 proc open_stage {stage} {
-  global build_dir flow_sdc
+  global build_dir flow_sdc flow_grade
   read_timing_libraries
   read_db $build_dir/$stage.odb
   global dont_use_cells
@@ -50,6 +50,7 @@ proc open_stage {stage} {
   if {$stage in {cts groute route final}} {
     set ::clock_tree_built 1
   }
+  set ::env(SSB_GRADE) $flow_grade
   read_sdc $flow_sdc
   read_parasitic_settings
 }

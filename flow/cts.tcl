@@ -410,6 +410,7 @@ detailed_placement
 
 # Read the constraints again, now against the built tree
 set ::clock_tree_built 1
+set ::env(SSB_GRADE) $flow_grade
 if {[catch {read_sdc $flow_sdc} message]} {
   puts $::errorInfo
   error $message

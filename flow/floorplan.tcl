@@ -10,6 +10,7 @@ foreach lef [kit_lefs] {
 read_verilog $build_dir/synth.v
 link_design $design
 set_dont_use $dont_use_cells
+set ::env(SSB_GRADE) $flow_grade
 read_sdc $flow_sdc
 set block [ord::get_db_block]
 

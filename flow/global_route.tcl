@@ -34,17 +34,19 @@ detailed_placement
 check_placement -verbose
 puts "global_route: $diodes antenna diodes at the SRAM pins"
 
-# Route globally, then repair against the routed estimate; rebuffer strings stay, since here they drive the long
-# wires that global routing leaves around crowded places
+# Route globally, then repair against the routed estimate
 file delete $build_dir/groute_congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/groute_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 set electrical_margin 20
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 
-# Repair setup with a 0.1 ns margin, since sign-off's slow corner takes the maximum RC, about 11% above this estimate
+# Repair setup with a 0.1 ns margin, since sign-off's slow corner takes the maximum RC, about 11% above this estimate.
+# Strip the strings of rebuffer cells that this repair leaves, as the earlier stages do: on the release 2.0 layout a
+# string of 30 sg13g2_buf_1 cells from this stage put 3.7 ns on u_lane[0].u_lane.first_add to result_re[13], the worst
+# path at 122.88 MHz (the speed grade timing record)
 set route_setup_margin 0.1
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_setup $route_setup_margin -global_routing
 
 # Repair hold with a 0.1 ns margin, and with 0.12 ns more than the constraints' 0.4 ns of uncertainty on the core and
 # pkt crossings, since the extracted wires took up to 0.07 ns of this estimate's hold slack on scan paths and 0.12 ns

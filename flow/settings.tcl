@@ -29,6 +29,8 @@ set synthesis_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set flow_sdc constraints/flow.sdc
+# Speed grade that the flow closes from synthesis on: the faster one, 122.88 MHz, whose database also serves 115.2 MHz
+set flow_grade 122m88
 
 # Floorplan
 set site CoreSite

@@ -21,7 +21,9 @@ corner_spef.fast = $(VIEW_BUILD)/final_fast.spef
 field = $(word $(1),$(subst -, ,$(2)))
 
 VIEW_LIBERTY = $(foreach pair,$(VIEW_PAIRS),sextans_ssb_$(call field,1,$(pair))_$(corner_name.$(call field,2,$(pair))).lib)
-VIEW_SESSIONS = $(addprefix view-lib-,$(VIEW_PAIRS)) view-abstract view-scan view-copies $(addprefix view-sdc-,$(VIEW_MODES)) \
+# Constraints: the functional mode at each speed grade, and the shift mode, which has none
+VIEW_SDCS = func-115m2 func-122m88 shift
+VIEW_SESSIONS = $(addprefix view-lib-,$(VIEW_PAIRS)) view-abstract view-scan view-copies $(addprefix view-sdc-,$(VIEW_SDCS)) \
   $(addprefix view-report-hold-,$(VIEW_PAIRS)) $(addprefix view-report-clock-,$(VIEW_PAIRS))
 
 .PHONY: views views-update check-views check-views-bad views-bad-case view-abstract view-scan view-copies
@@ -34,11 +36,11 @@ views: finish
 	echo "views: written in $$(( $$(date +%s) - start )) s to $(VIEWS)"; \
 	ls -l $(VIEWS) $(VIEWS)/reports
 
-# Timing models, one mode and corner a session
+# Timing models, one mode and corner a session, at the flow's speed grade (SSB_GRADE); the arcs do not depend on it
 view-lib-%:
 	SSB_MODE=$(call field,1,$*) SSB_CORNER=$(call field,2,$*) $(VIEW_STAGE) lib_$(subst -,_,$*) \
 	  --inputs $(VIEW_LIBRARY) $(corner_spef.$(call field,2,$*)) constraints/$(call field,1,$*).sdc flow/views_timing.tcl \
-	  --env SSB_MODE SSB_CORNER --outputs $(VIEWS)/sextans_ssb_$(call field,1,$*)_$(corner_name.$(call field,2,$*)).lib \
+	  --env SSB_MODE SSB_CORNER SSB_GRADE --outputs $(VIEWS)/sextans_ssb_$(call field,1,$*)_$(corner_name.$(call field,2,$*)).lib \
 	  -- $(OPENROAD) flow/views_timing.tcl
 
 # Abstract with antenna figures
@@ -51,10 +53,12 @@ view-scan:
 	$(VIEW_STAGE) scan --inputs $(VIEW_LIBRARY) $(VIEW_BUILD)/scan_chains.txt constraints/shift.sdc flow/views_scan.tcl \
 	  --outputs $(VIEWS)/sextans_ssb_scan.json -- $(OPENROAD) flow/views_scan.tcl
 
-# Stand-alone constraints of each mode
+# Stand-alone constraints of each mode, the functional one at each speed grade
 view-sdc-%:
-	SSB_MODE=$* $(VIEW_STAGE) sdc_$* --inputs $(VIEW_LIBRARY) $(foreach corner,$(VIEW_CORNERS),$(corner_spef.$(corner))) \
-	  constraints/$*.sdc flow/views_sdc.tcl --env SSB_MODE --outputs $(VIEWS)/sextans_ssb_$*.sdc -- $(OPENROAD) flow/views_sdc.tcl
+	SSB_MODE=$(call field,1,$*) $(if $(call field,2,$*),SSB_GRADE=$(call field,2,$*)) $(VIEW_STAGE) sdc_$(subst -,_,$*) \
+	  --inputs $(VIEW_LIBRARY) $(foreach corner,$(VIEW_CORNERS),$(corner_spef.$(corner))) \
+	  constraints/$(call field,1,$*).sdc flow/views_sdc.tcl --env SSB_MODE SSB_GRADE \
+	  --outputs $(VIEWS)/sextans_ssb_$(subst -,_,$*).sdc -- $(OPENROAD) flow/views_sdc.tcl
 
 # Layout, scan-inserted netlist and parasitics, copied as the finish stage wrote them
 VIEW_COPIES = $(VIEW_BUILD)/final.gds:sextans_ssb.gds $(VIEW_BUILD)/final.v:sextans_ssb.v \
@@ -69,7 +73,7 @@ view-report-%:
 	SSB_MODE=$(call field,2,$*) SSB_CORNER=$(call field,3,$*) SSB_DATABASE=$(VIEW_BUILD)/final.odb SSB_SPEF=$(corner_spef.$(call field,3,$*)) \
 	  SSB_REPORT=$(VIEWS)/reports/$(subst -,_,$*).rpt $(VIEW_STAGE) report_$(subst -,_,$*) \
 	  --inputs $(VIEW_DATABASE) $(corner_spef.$(call field,3,$*)) constraints/$(call field,2,$*).sdc scripts/check_session.tcl \
-	    scripts/$(call field,1,$*)_report.tcl --env SSB_MODE SSB_CORNER SSB_DATABASE SSB_SPEF SSB_REPORT \
+	    scripts/$(call field,1,$*)_report.tcl --env SSB_MODE SSB_CORNER SSB_DATABASE SSB_SPEF SSB_REPORT SSB_GRADE \
 	  --outputs $(VIEWS)/reports/$(subst -,_,$*).rpt -- $(OPENROAD) scripts/$(call field,1,$*)_report.tcl
 
 # Copy the abstract and the timing models into views/ for the commit
@@ -85,7 +89,7 @@ check-views:
 views-bad-case:
 	@test -f $(VIEWS)/sextans_ssb.lef || { echo "views-bad-case: run make views first"; exit 1; }
 	SSB_BAD_VIEWS_DIR=$(VIEWS)_bad $(VIEW_STAGE) bad_case --inputs $(VIEW_LIBRARY) $(corner_spef.slow) $(corner_spef.fast) \
-	  constraints/func.sdc $(VIEWS)/sextans_ssb_func_typ_1p20V_25C.lib tests/cases/views_bad.tcl --env SSB_BAD_VIEWS_DIR \
+	  constraints/func.sdc $(VIEWS)/sextans_ssb_func_typ_1p20V_25C.lib tests/cases/views_bad.tcl --env SSB_BAD_VIEWS_DIR SSB_GRADE \
 	  --outputs $(VIEWS)_bad/sextans_ssb_func_fast_1p32V_m40C.lib $(VIEWS)_bad/sextans_ssb_func_typ_1p20V_25C.lib \
 	  -- $(OPENROAD) tests/cases/views_bad.tcl
 

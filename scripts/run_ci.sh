@@ -31,6 +31,8 @@ run_step reset_state make reset-state
 run_step reset_state_bad make reset-state-bad
 run_step signoff_function signoff run signoff/sextans_ssb.toml --only lock,design,bench,mutants,coverage \
     --out build/ci/signoff_function
+run_step signoff_bench_122m88 signoff run signoff/sextans_ssb_122m88.toml --only lock,design,bench \
+    --out build/ci/signoff_bench_122m88
 run_step flow_place make ci-place
 run_step x_check_register_bad make x-check-register-bad
 run_step known_misses make known-misses
