@@ -392,8 +392,8 @@ inputs and the prefetch gate's enable came out clean.
      - The plan takes the 12-cycle minimum of the section on sample ingress
        at both grades, so a take lands on step 13 of the one before.
      - case=dft_offset with stall=30 at 8.68 and 8.138 ns. A copy of the RTL
-       that fetches C_im and C_re on the wrong steps fails test=alias (7
-       errors), so the bench sees a misplaced fetch.
+       that fetches C_im and C_re on the wrong steps fails six of the twelve
+       runs (test=alias with 7 errors), so the bench sees a misplaced fetch.
    * - S3
      - The loop engine's latency is not stated, so the rule that the new
        increment acts from the sample after next cannot be checked against

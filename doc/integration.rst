@@ -48,7 +48,8 @@ sextans_ssb_shift_CORNER.lib      timing model of shift mode                    
 sextans_ssb.v                     scan-inserted netlist                         view-copies
 sextans_ssb_scan.json             scan chains and test setup                    view-scan
 sextans_ssb_CORNER.spef           parasitics of each corner                     view-copies
-sextans_ssb_func.sdc              functional constraints as the timer read them view-sdc-func
+sextans_ssb_func_115m2.sdc        functional constraints at 115.2 MHz           view-sdc-func-115m2
+sextans_ssb_func_122m88.sdc       functional constraints at 122.88 MHz          view-sdc-func-122m88
 sextans_ssb_shift.sdc             shift constraints as the timer read them      view-sdc-shift
 reports/hold_MODE_CORNER.rpt      hold slack and hold-buffer share              view-report-hold-MODE-CORNER
 reports/clock_MODE_CORNER.rpt     insertion delay and skew of each domain       view-report-clock-MODE-CORNER
@@ -84,6 +85,11 @@ judge the antenna ratio of a net that crosses the edge.
 The SDC files are written by the timer after it read the constraints with
 all three corners loaded. They need no sign-off helper, and each port budget
 refers to the register nearest the clock's mean arrival over the corners.
+Take the functional SDC of the grade that your chip clocks the block at. The
+two differ only in the core_clk and pkt_clk periods, their setup
+uncertainties and the packet ports' budgets. The Liberty models serve both
+grades, since their arcs do not depend on the period. They are written from
+the 122.88 MHz constraints.
 
 The scan file lists each of the 36 chains with its scan_in and scan_out
 ports, the clock tree that it hangs on, its length and its flops in shift
@@ -94,16 +100,17 @@ scan_clk at 25 MHz.
 Clocks
 ------
 
-================ ========== ===================================================
-Clock            Frequency  Requirement at the partition pins
-================ ========== ===================================================
-core_clk         115.2 MHz  from the chip PLL
-pkt_clk          57.6 MHz   core_clk divided by 2, rising edges aligned with
-                            core_clk, at most 0.35 ns late
-rx_clk           30.72 MHz  from the sample ingress block, any phase
-ts_clk           10 MHz     from the GPS-disciplined oscillator, any phase
-scan_clk         25 MHz     tester clock, used only with test_mode = 1
-================ ========== ===================================================
+================ ================ =============================================
+Clock            Frequency        Requirement at the partition pins
+================ ================ =============================================
+core_clk         115.2 or         from the chip PLL, or four times the 30.72
+                 122.88 MHz       MHz sample clock
+pkt_clk          57.6 or          core_clk divided by 2, rising edges aligned
+                 61.44 MHz        with core_clk, at most 0.35 ns late
+rx_clk           30.72 MHz        from the sample ingress block, any phase
+ts_clk           10 MHz           from the GPS-disciplined oscillator, any phase
+scan_clk         25 MHz           tester clock, used only with test_mode = 1
+================ ================ =============================================
 
 The paths between core_clk and pkt_clk are timed as synchronous paths with
 the 0.35 ns divider offset added as inter-clock uncertainty. A divider that

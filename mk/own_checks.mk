@@ -106,8 +106,10 @@ clock-report-bad hold-report-bad: %-report-bad:
 	done; \
 	if [ $$status -ne 0 ]; then echo "$*_report passed the skewed case"; exit 1; fi; \
 	if [ $* = clock ]; then \
-	  grep -q "^FAIL core_clk insertion delay 3" $(OWN_CHECKS)/$*_bad/func_slow.rpt \
-	    && grep -q "^FAIL core_clk skew among all sinks 3" $(OWN_CHECKS)/$*_bad/func_slow.rpt \
+	  grep -q "^FAIL core_clk insertion delay 3.*limit 2.7 ns" $(OWN_CHECKS)/$*_bad/func_slow.rpt \
+	    && grep -q "^FAIL core_clk insertion delay 3.*budget 2.6 ns" $(OWN_CHECKS)/$*_bad/func_slow.rpt \
+	    && grep -q "^FAIL core_clk skew among all sinks 3.*limit 0.6 ns" $(OWN_CHECKS)/$*_bad/func_slow.rpt \
+	    && grep -q "^FAIL core_clk skew among all sinks 3.*budget 0.5 ns" $(OWN_CHECKS)/$*_bad/func_slow.rpt \
 	    && grep -q "^FAIL core_clk to pkt_clk skew at the crossing flops" $(OWN_CHECKS)/$*_bad/func_slow.rpt \
 	    && grep -q "^PASS pkt_clk to core_clk skew at the crossing flops" $(OWN_CHECKS)/$*_bad/func_slow.rpt \
 	    && grep -q "^FAIL domain mean insertion delays matched" $(OWN_CHECKS)/$*_bad/shift_slow.rpt \

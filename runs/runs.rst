@@ -211,6 +211,26 @@ other files of this folder.
      - 0
      - 0
      - 964,794
+   * - 122.88 MHz, release 2.0 RTL, rebuffer strings stripped at global
+       route (runs/speed_grade_timing.rst)
+     - release 2.0 RTL with the flow of 1e28574
+     - clock tree
+     - -0.427
+     - -35.301
+     - 0.050
+     - \-
+     - \-
+     - 949,838
+   * - 122.88 MHz, accumulator prefetch and lane bias load
+       (runs/speed_grade_timing.rst)
+     - 1e28574
+     - global route
+     - -0.107
+     - -1.553
+     - 0.072
+     - 0
+     - \-
+     - 975,959
 
 Closure by class
 ----------------

@@ -4,6 +4,9 @@ source scripts/check_session.tcl
 set failures 0
 set insertion_limit 2.7
 set skew_limit 0.6
+# The plan's budgets, 0.1 ns inside each limit
+set insertion_budget 2.6
+set skew_budget 0.5
 set match_limit 0.2
 set divider_offset 0.35
 set non_data_pins {CLK A_CLK SCD SCE RESET_B SET_B}
@@ -117,8 +120,12 @@ if {[catch {
         [expr {$flop_latest - $flop_earliest}] [expr {$flop_mean - $macro_latest}] [expr {$flop_mean - $macro_earliest}]]
     }
     judge $channel [expr {$latest <= $insertion_limit}] [format "%s insertion delay %.3f ns, limit %.1f ns" $domain $latest $insertion_limit]
+    judge $channel [expr {$latest <= $insertion_budget}] \
+      [format "%s insertion delay %.3f ns, budget %.1f ns" $domain $latest $insertion_budget]
     judge $channel [expr {$latest - $earliest <= $skew_limit}] \
       [format "%s skew among all sinks %.3f ns, limit %.1f ns" $domain [expr {$latest - $earliest}] $skew_limit]
+    judge $channel [expr {$latest - $earliest <= $skew_budget}] \
+      [format "%s skew among all sinks %.3f ns, budget %.1f ns" $domain [expr {$latest - $earliest}] $skew_budget]
   }
 
   # Core and packet crossing flops, with pkt_clk up to the divider offset behind core_clk
