@@ -6,6 +6,30 @@ five clock inputs and four reset inputs. This page lists what the chip
 around it must provide, and what the receiver of its packets must do with
 them. Ports, packets and registers are in the interface document.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0 with a second speed grade: one database and one
+set of views, signed off with core_clk at 115.2 MHz and at 122.88 MHz. The
+function, ports, registers, modes and cycle counts are release 2.0's, so the
+interface document is unchanged. For the chip it differs in these ways:
+
+- You can clock core_clk at 122.88 MHz, four times the 30.72 MHz sample
+  clock, with pkt_clk at 61.44 MHz, core_clk divided by 2 with the same
+  0 to 0.35 ns divider offset. rx_clk, ts_clk and scan_clk do not change.
+  At 122.88 MHz a sample arrives every 16 core_clk cycles instead of 15.
+- Use sextans_ssb_func_122m88.sdc or sextans_ssb_func_115m2.sdc for the
+  grade that your chip runs. The shift mode SDC and the Liberty models serve
+  both grades.
+- The die is 1,857.12 x 1,512.00 um (2,807,965 um2), 11.34 um taller than
+  release 2.0's, since the 3.0 netlist is larger and the outline follows
+  from it. The pins keep their sides and order.
+- On the workload at the typical corner, sign-off's power check gives 15.43
+  mW at 115.2 MHz and 16.12 mW at 122.88 MHz, against 15.45 mW for release
+  2.0.
+- The timing models, abstract, netlist and SPEF are new. The clock insertion
+  delays below are the release 3.0 figures.
+
 Release 2.0
 -----------
 
@@ -31,7 +55,7 @@ ways:
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the release 2.0 database into
+``make views`` writes the hand-off views of the release 3.0 database into
 build/views. The LEF abstract and the six Liberty models are also committed
 in views/ (``make views-update`` copies them there), and sign-off checks that
 the committed files equal the ones just built. Release 2.0 is a new layout

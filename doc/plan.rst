@@ -927,25 +927,39 @@ Clock tree budget
 ~~~~~~~~~~~~~~~~~
 
 At 8.138 ns the skew between a late launch and an early capture is setup
-lost: on release 2.0's database at 122.88 MHz, every failing path class had
+lost: on release 2.0's database at 122.88 MHz every failing path class had
 0.23 to 0.40 ns of it, from control flops on the late end of the ungated
-register tree into gated datapath registers. The budgets, at the slow corner
-after routing, measured on the routed database:
+register tree into gated datapath registers. The plan holds every domain's
+insertion delay to 2.6 ns and its skew, SRAM clock pins included, to 0.5 ns,
+0.1 ns inside the limits at every corner. make clock-report judges the
+limits and these budgets on the final database.
 
-- Insertion delay: port buffer, clock mux and trunk buffer 0.52 ns, five
-  buffer levels above the gates 0.85 ns, the buffer that drives a gate 0.15
-  ns, the gate 0.21 ns, two buffer levels below it 0.40 ns and routing 0.12 to
-  0.28 ns, 2.25 to 2.41 ns for the deepest branch before any delay cell. The
-  build holds the slow-corner insertion delay to 2.65 ns, 0.05 ns inside the
-  2.7 ns limit.
-- Skew: the SRAM clock lead 0.2 ns, the ungated register tree's spread about
-  0.3 ns after routing and the gated branches' 0.05 ns balance tolerance
-  about the target give about 0.55 ns. The build holds core_clk skew to 0.55
-  ns, 0.05 ns inside the 0.6 ns limit.
+Insertion delay. The rebalancing steps set the core_clk target at the
+latest gated branch on the placement estimate (2.09 ns at the slow corner
+for the 3.0 netlist, after the deepest gates, the sss_search store branch
+among them, hang two levels higher), and step 5 lets a gated branch end up
+to 0.15 ns past it. Routing and sign-off's extraction then add about 0.35
+ns to the core_clk tree (its latest flop went from 2.20 ns on the estimate
+to 2.55 ns on the 3.0 layout), so the core_clk tree ends at about 2.6 ns.
+The other domains are matched at their means to the core_clk mean plus 0.05
+ns, in delay-cell steps of up to 0.03 ns. rx_clk's own tree spreads about
+0.37 ns, with its latest sink 0.2 ns above its mean, so it ends at about
+2.37 + 0.05 + 0.03 + 0.2 = 2.65 ns in shift mode, past the budget. Meeting
+it takes rx_clk's mean matched below the core_clk mean, which the 0.2 ns
+match limit allows.
 
-Release 2.0 passed these limits by 26 and 21 ps; the margins above are what
-the flow's balancing steps control, and the sign-off run at both grades
-measures them.
+Skew. The core_clk sinks run from the early end of the ungated register
+tree, which is centred 0.05 ns below the target and spreads 0.24 ns on the
+estimate, to a gated branch that step 5 delays, so 0.17 + 0.15 = 0.32 ns on
+the estimate. The SRAM clock pins lead the flops' mean by 0.2 ns and lie
+inside that range. Routing widened the spread to 0.50 ns on the 3.0 layout,
+at the edge of the budget.
+
+The 3.0 layout measures, at the slow corner on sign-off's parasitics, core_clk
+insertion 2.553 ns (func) and 2.568 ns (shift), rx_clk insertion 2.638 and
+2.653 ns, and core_clk skew 0.503 ns, so it keeps the limits with 0.047 ns
+and 0.097 ns and misses both budgets (runs/release_3_0.rst). Release 2.0
+kept them with 0.026 and 0.021 ns.
 
 Modes and scan
 --------------

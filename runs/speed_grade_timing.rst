@@ -129,3 +129,34 @@ global-route string stripping in place, read:
 
 That run went no further, since the two classes above needed the RTL
 changes.
+
+The 3.0 database
+----------------
+
+With the accumulator prefetch, the lane's bias load, the string stripping at
+global route and repair against 8.138 ns, the development build of the
+release 3.0 commit gave, at the slow corner on sign-off's parasitics of each
+configuration, no failing endpoint at either grade. The same classes:
+
+============================== ============== ============== ================================ ====================
+Class                          2.0 at 122.88  3.0 at 122.88  Change and predicted gain         3.0 at 115.2
+============================== ============== ============== ================================ ====================
+accumulator read-modify-write  -0.334         +0.460         prefetch, 1.5 ns on the add       +0.986
+lane multiply-accumulate       -0.440         +0.498         strings stripped, bias load       +1.024
+per-beam phase update          -0.293         +0.459         sizing at 8.138 ns, 0.3 to 0.6    +0.985
+rotator multiply               +0.502         +0.850                                           +1.376
+SRAM read to capture register  +0.182         +0.230                                           +0.756
+clock gate enables             +0.885         +1.347                                           +1.873
+core_clk to pkt_clk            +1.485         +1.631                                           +2.141
+pkt_clk to core_clk            +3.277         +3.471                                           +3.981
+============================== ============== ============== ================================ ====================
+
+The measured gains against release 2.0 at 122.88 MHz are 0.794 ns on the
+read-modify-write (predicted 1.5 ns on the add, which is now behind the
+fetch's own path), 0.938 ns on the lane accumulate (predicted more than 2
+ns from the strings, since the string's path no longer limits, and 0.3 to 0.5
+ns from the bias load), and 0.752 ns on the phase update (predicted 0.3 to
+0.6 ns). The step decode class is gone from the failing list. The worst paths
+at 122.88 MHz are now the fetch's own select (u_accumulator.step[8] to
+prefetch_value[0], +0.163 ns), the loop engine's magnitude
+(read_beam[0] to magnitude[33], +0.182 ns) and the SRAM read (+0.230 ns).

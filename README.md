@@ -1,29 +1,83 @@
 # Sextans-SSB
 
 Sextans-SSB is the NR SSB scanner partition of a drive-test receiver ASIC, in
-IHP SG13G2 at 115.2 MHz. It scans one FR1 carrier with 30 kHz SSB spacing on
-eight beams: it removes each beam's residual frequency, accumulates each
-beam's PSS and SSS symbols coherently over SSB periods in eight SRAM buffers,
-and runs a detect pass that finds each beam's PSS timing, PCI, SS-RSRP,
-SS-SINR and frequency offset. Configuration and results travel as packets on
-two 32-bit valid/ready ports. The block has five clocks (core_clk, pkt_clk,
-rx_clk, ts_clk, scan_clk), two modes (func, shift) and nine SRAMs.
+IHP SG13G2 at two speed grades: core_clk at 115.2 MHz and at 122.88 MHz. It
+scans one FR1 carrier with 30 kHz SSB spacing on eight beams: it removes each
+beam's residual frequency, accumulates each beam's PSS and SSS symbols
+coherently over SSB periods in eight SRAM buffers, and runs a detect pass
+that finds each beam's PSS timing, PCI, SS-RSRP, SS-SINR and frequency
+offset. Configuration and results travel as packets on two 32-bit
+valid/ready ports. The block has five clocks (core_clk, pkt_clk, rx_clk,
+ts_clk, scan_clk), two modes (func, shift) and nine SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed release 2.0 design: eight beam SRAMs in two rows,
+The picture is the routed release 3.0 design: eight beam SRAMs in two rows,
 the reference SRAM in the middle, samples and time on the west edge, packets
 on the east edge, clocks, resets and test in the south gap. It is from the
-development build of commit b15261d.
+development build of commit 515562a.
 
 ## Status
 
-Release 2.0 at commit b15261d is the signed-off design. It is a
-power-reduced revision of release 1.2 with the same function, ports,
-registers, clocks and modes, laid out anew from RTL, and draws 15.45 mW on
-the workload at the typical corner against the goal of 31.46 mW (39.33 mW
-for release 1.2). From a clean checkout of commit b15261d,
-`make signoff SIGNOFF_FLAGS=--release` gave (runs/release_2_0.rst):
+Release 2.0 at commit b15261d is the signed-off design until release 3.0
+passes its release run. Release 3.0 (commit 515562a) is release 2.0 with a
+122.88 MHz speed grade on the same database: core_clk 8.138 ns, pkt_clk
+16.276 ns, one set of views signed off at both grades. Its development
+build gave, with `--record`:
+
+```
+SIGNOFF PASS sextans_ssb: 30 passed; not applicable: frozen, levels, faults, record
+SIGNOFF PASS sextans_ssb_122m88: 30 passed; not applicable: frozen, levels, faults, record
+```
+
+The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit 515562a, is runs/release_3_0.rst's subject. Release 2.0
+stays buildable with `make release-2-0` and release 1.2 with
+`make release-1-2`.
+
+## Release 3.0
+
+Release 2.0's final database, timed at 122.88 MHz on its own sign-off
+parasitics, missed setup by 0.440 ns at 228 endpoints, all at the slow
+corner (runs/speed_grade_timing.rst). Release 3.0 fetches the accumulator's
+sum one cycle ahead of its add, loads the lanes' totals with the bias on the
+cycle before a group's first add, strips the strings of rebuffer cells that
+setup repair leaves at global routing, and closes the flow against 8.138 ns
+from synthesis on. The cycle counts, ports and registers are release 2.0's.
+The figures are from the development build of commit 515562a, whose views
+are committed (sign-off's parasitics, slow corner unless named).
+
+| Target | Limit | 3.0 at 115.2 MHz | 3.0 at 122.88 MHz | Release 2.0 (115.2 MHz) | Source |
+| --- | --- | --- | --- | --- | --- |
+| Setup in func, slow / typ / fast | >= 0 | +0.689 / +3.746 / +5.425 ns | +0.163 / +3.220 / +4.899 ns | +0.086 / +3.325 / +5.112 ns | sign-off slack |
+| Setup in shift, slow / typ / fast | >= 0 | +7.025 / +7.420 / +7.641 ns | the same | +7.043 / +7.431 / +7.648 ns | sign-off slack |
+| Hold in func, slow / typ / fast | >= 0 | +0.215 / +0.130 / +0.056 ns | the same | +0.185 / +0.104 / +0.054 ns | sign-off slack |
+| Hold in shift, slow / typ / fast | >= 0 | +0.215 / +0.129 / +0.050 ns | the same | +0.185 / +0.104 / +0.046 ns | sign-off slack |
+| Power on the workload, typical corner | <= 31.46 mW (goal at 115.2 MHz) | 15.43 mW | 16.12 mW | 15.45 mW | sign-off power |
+| Slew, capacitance, fanout | Liberty and SDC | no pin over | no pin over | no pin over | sign-off electrical |
+| Hold buffers and delay cells | < 8% of cell area | 1.49% | the same | 1.30% | scripts/hold_report.tcl |
+| Skew per domain, SRAM pins included | <= 0.6 ns (plan budget 0.5) | 0.503 ns (core_clk) | the same | 0.579 ns | scripts/clock_report.tcl |
+| Skew at the core/pkt crossing flops | <= 0.6 ns | 0.431 / 0.420 ns | the same | 0.422 / 0.462 ns | scripts/clock_report.tcl |
+| Insertion delay | <= 2.7 ns (plan budget 2.6) | 2.653 ns (rx_clk, shift); core_clk 2.568 | the same | 2.674 ns | scripts/clock_report.tcl |
+| Domains matched for shift mode | <= 0.2 ns | 0.126 ns | the same | 0.109 ns | scripts/clock_report.tcl |
+| Die area (goal) | <= 2,810,000 um2 | 1857.12 x 1512.00 um, 2,807,965 um2 | the same | 2,786,906 um2 | sign-off goals |
+| Static IR drop, VDD / VSS | <= 3% | 0.087% / 0.139% | 0.092% / 0.147% | 0.069% / 0.147% | sign-off ir |
+| DRC, LVS | 0 | 0 in 862 rules, LVS PASS | the same | the same | sign-off drc, lvs |
+| Detect pass, `detect_cycles - 650000 / lanes` | <= 7,500 | 5,483 (222,150 cycles) | 5,483 | 5,483 | sign-off bench |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 98.4% lines, 97.7% branches; 27 of 30, 18 of 20 | the same RTL | 98.4%, 97.7%; 28 of 30, 18 of 20 | sign-off coverage, mutants |
+| Instances | about 33,000 (estimate) | 39,209 logic cells at synthesis, buffers and ties aside; 56,068 placed | the same | 38,080; 54,647 | sign-off size, final report |
+
+Power rises 4.5% at 122.88 MHz, mostly in the clock tree (6.86 to 7.24 mW)
+and the registers (5.53 to 5.75 mW): the same workload runs the same cycles
+in 6.3% less time. At 115.2 MHz the 3.0 database draws what release 2.0 did.
+Sign-off's power check weighs each SRAM's clock energy by the product of its
+pin probabilities, which squares the read probability, so it puts the nine
+SRAMs at 0.25 mW where the RTL run's cycle counts give about 2.2 mW.
+
+## Release 2.0
+
+From a clean checkout of commit b15261d, `make signoff SIGNOFF_FLAGS=--release`
+gave (runs/release_2_0.rst):
 
 ```
 SIGNOFF PASS sextans_ssb: 31 passed; not applicable: frozen, levels, faults
@@ -31,13 +85,6 @@ check_views failed the dropped pin and the fast model timed with the slow corner
 x_check failed both reset values of release 1.1, as it must
 make exit 0 after 5324 s
 ```
-
-The project's own checks passed in that run on sign-off's SPEF (outline,
-scan flush of all 36 chains, four-state reset check, clock tree, hold
-buffers, views). The figures below are from it. Release 1.2 at commit
-abfaa32 stays buildable with `make release-1-2`.
-
-## Release 2.0
 
 Release 2.0 puts 2,624 more core_clk registers and 66 pkt_clk registers
 behind 76 new clock gates, drives the SRAM read enable only on reads,
@@ -92,34 +139,58 @@ runs/release_1_2.rst.
 
 ## Open
 
-No check of sign-off or of the project's own scripts fails on release 2.0.
-These are open or weak:
+No sign-off check fails on release 3.0's development build at either grade.
+Two of the project's own checks fail on it, and these are open or weak:
 
-- Insertion delay (2.674 ns) and core_clk skew (0.579 ns) at the slow corner
-  pass with little margin, as does the slow functional timing model against
-  the 2% tolerance of `make check-views` (largest difference -1.9%, func
-  slow, pkt_out_data[2]).
+- The clock trees keep the limits but miss the plan's budgets, which lie
+  0.1 ns inside them (`make clock-report`): rx_clk's insertion delay is
+  2.638 ns in func and 2.653 ns in shift mode at the slow corner (budget 2.6
+  ns), and core_clk's skew 0.503 ns (budget 0.5 ns). rx_clk is matched to
+  the core_clk mean plus 0.05 ns and spreads 0.37 ns, so its latest sink
+  ends 0.2 ns above its mean. Matching rx_clk's mean below core_clk's, which
+  the 0.2 ns match limit allows, would take it inside the budget; that flow
+  change is not made in 3.0. Release 2.0 kept the limits by 26 and 21 ps,
+  release 3.0 by 47 and 97 ps.
+- The functional timing models' pkt_out_data clock-to-output lies 2.7%
+  (fast) to 3.6% (slow) below the database timed alone, against the 2%
+  tolerance of `make check-views` (pkt_out_data[3], cell_rise; release 2.0
+  was at -1.9%). The cause was not traced. Sign-off's comparison of the
+  committed views with the built ones passes.
+- At 122.88 MHz the worst setup paths are the accumulator fetch's own
+  select (step[8] to prefetch_value[0], +0.163 ns), the loop engine's
+  magnitude (+0.182 ns) and the SRAM read (+0.230 ns).
+- The detect pass's worst case, with accumulator stalls and the opening
+  time stamp, is not derived in the plan; the bench's 222,150 cycles hold at
+  both grades (design review S7). No synchronizer MTBF is computed at
+  either grade, since the kit's Liberty gives no metastability data (S14).
 - Sign-off's power check puts the SRAMs at 0.25 mW, because it treats A_REN
   and A_WEN as independent; the RTL run's cycle counts give about 2.2 mW.
-- Sign-off's mutant run leaves four survivors (28 of 30 and 18 of 20 are
+- Sign-off's mutant run leaves five survivors (27 of 30 and 18 of 20 are
   caught). Three drop a reset: u_correlator.beam_3, the acknowledge
   synchronizer's first stage and u_rotator.rotated_valid, which reload
   before any use, so the top-level bench cannot see them. The reset state
-  bench (`make reset-state`, in CI) checks that each of the 380 registers
+  bench (`make reset-state`, in CI) checks that each of the 378 registers
   that the RTL resets is known with its reset asserted and the clocks
   stopped, and after the release, and fails on each of the three
   (`make reset-state-bad`). The fourth, u_correlator.lag_base[4] inverted
   in the preload branch, has no test that kills it: tests/gating kills the
-  bit inverted at the flop output but not the mutant as drawn. A clock
-  inverted at one input queue entry's gate also survives that bench, since
-  only timing shows a half-cycle capture.
+  bit inverted at the flop output but not the mutant as drawn. The fifth,
+  new in the 3.0 draw, holds the time stamp's holding register loading on
+  every ts_clk edge instead of only at a request (rtl/ssb_timestamp.sv,
+  'request_ts != acknowledge' stuck at 1). The core side copies the register
+  within a few core_clk cycles of the synchronized acknowledgement, long
+  before the next ts_clk edge 100 ns later, so neither the top-level bench
+  nor the time stamp unit bench (tests/timestamp, which passes the mutant
+  with 116 checks) sees a difference. A clock inverted at one input queue
+  entry's gate also survives the gating bench, since only timing shows a
+  half-cycle capture.
 - Two time stamp cases outside the integration conditions fail on releases
-  1.1, 1.2 and 2.0 (`make known-misses`): a request four core_clk cycles after
-  a 2 ns core reset, and a request after a core reset through which ts_clk
-  was stopped, both get the stamp of the request before the reset. The
+  1.1 to 3.0 (`make known-misses`): a request four core_clk cycles after a 2
+  ns core reset, and a request after a core reset through which ts_clk was
+  stopped, both get the stamp of the request before the reset. The
   integration notes rule both out.
-- Hold margin at the fast corner is 0.046 ns in shift mode, just under the
-  0.05 ns target of the post-route ECO's hold repair.
+- Hold margin at the fast corner is 0.050 ns in shift mode, at the 0.05 ns
+  target of the post-route ECO's hold repair.
 - The reset values of release 1.2 rest on the reference model's figures at
   the reset period of 20 ms; the RTL was simulated at the workload's period
   only.
@@ -127,7 +198,9 @@ These are open or weak:
   fill.
 - The loop filter measures frequency modulo the SSB rate, so the receiver
   must resolve the multiple. The requirements set no pull-in range.
-- The instance count is above the plan's estimate of 33,000.
+- The instance count is above the plan's estimate of 33,000. The limits
+  plan 66,000 cells with a bar at 99,000, which does not match the
+  requirements' estimate of about 33,000.
 - The IR drop shows the partition's own grid only, since it is fed over every
   TopMetal2 strap. The chip's bumps are not modelled.
 
@@ -144,10 +217,11 @@ CI runs `.ci/run`, which calls `make ci`, in a clean clone with an empty HOME.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model check, time stamp unit bench, clock gating bench (tests/gating), reset state bench and its bad cases, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, the register check's bad case, the listed misses, `signoff run --early`, the floorplan check on a bad layout, and the project's own checks on their bad cases, except the views check, whose bad case needs the final views |
+| `make ci` | the test command: model check, time stamp unit bench, clock gating bench (tests/gating), reset state bench and its bad cases, `signoff run --only lock,design,bench,mutants,coverage` at 115.2 MHz and `--only lock,design,bench` at 122.88 MHz, the flow through global placement at 122.88 MHz with its checks, the register check's bad case, the listed misses, `signoff run --early` at both grades, the floorplan check on a bad layout, and the project's own checks on their bad cases, except the views check, whose bad case needs the final views |
 | `make place` | synthesis, floorplan, global placement and placement repair |
 | `make flow` | the flow to GDS: after detailed routing, extraction as sign-off takes it and three ECO rounds (`make eco`) |
-| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off, the project's own checks and the bad cases of the views and register checks (hours, outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off at both speed grades (signoff/sextans_ssb.toml at 115.2 MHz and signoff/sextans_ssb_122m88.toml at 122.88 MHz, side by side), the project's own checks and the bad cases of the views and register checks (hours, outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, one grade after the other |
+| `make release-2-0` | release 2.0 from commit b15261d in a worktree under build/, and its own `make signoff --release` at 115.2 MHz (about 1.5 h on 8 threads) |
 | `make release-1-2` | release 1.2 from commit abfaa32 in a worktree under build/, and its own `make signoff --release` (about 2 h on 8 threads) |
 | `make views` | the hand-off views of the final database in build/views (doc/integration.rst); `make views-update` copies the LEF and Liberty files into views/ |
 | `make check-views` | pins of the LEF, the Liberty models and the netlist against each other, and each model's clock-to-output against its corner timed alone; `make check-views-bad` must see it fail on a dropped pin and a model written with two corners loaded |
@@ -168,6 +242,7 @@ A clone holds no tags, so releases are named by commit.
 | 1.1 | 3eb1b58 | core reset clears the time reset synchronizer, metal-only ECO | runs/release_1_1.rst, runs/eco_core_reset.rst |
 | 1.2 | abfaa32 | SSS shift adjustment resets to +10 and loop gain to 3, functional ECO with ten inverters on filler sites | runs/release_1_2.rst, runs/eco_reset_values.rst |
 | 2.0 | b15261d | power-reduced revision from RTL: clock gates, rebuilt clock tree, SRAM read enable on reads only | runs/release_2_0.rst, runs/power_breakdown.rst |
+| 3.0 | 515562a (release run pending) | 122.88 MHz speed grade on the same database: accumulator prefetch, lane bias load, flow closed at 8.138 ns | runs/speed_grade_timing.rst |
 
 Later RTL changes need a reason from a report, a review or a failing test.
 runs/runs.rst lists every run of the flow.
