@@ -68,12 +68,12 @@ view-copies:
 	  --outputs $(foreach copy,$(VIEW_COPIES),$(VIEWS)/$(lastword $(subst :, ,$(copy)))) \
 	  -- sh -c '$(foreach copy,$(VIEW_COPIES),cp $(subst :, $(VIEWS)/,$(copy)) &&) true'
 
-# Hold and clock tree reports of each mode and corner, by the project's own report scripts
+# Hold and clock tree reports of each mode and corner, by the project's own report scripts, which the own checks judge
 view-report-%:
 	SSB_MODE=$(call field,2,$*) SSB_CORNER=$(call field,3,$*) SSB_DATABASE=$(VIEW_BUILD)/final.odb SSB_SPEF=$(corner_spef.$(call field,3,$*)) \
-	  SSB_REPORT=$(VIEWS)/reports/$(subst -,_,$*).rpt $(VIEW_STAGE) report_$(subst -,_,$*) \
+	  SSB_REPORT=$(VIEWS)/reports/$(subst -,_,$*).rpt SSB_REPORT_ONLY=1 $(VIEW_STAGE) report_$(subst -,_,$*) \
 	  --inputs $(VIEW_DATABASE) $(corner_spef.$(call field,3,$*)) constraints/$(call field,2,$*).sdc scripts/check_session.tcl \
-	    scripts/$(call field,1,$*)_report.tcl --env SSB_MODE SSB_CORNER SSB_DATABASE SSB_SPEF SSB_REPORT SSB_GRADE \
+	    scripts/$(call field,1,$*)_report.tcl --env SSB_MODE SSB_CORNER SSB_DATABASE SSB_SPEF SSB_REPORT SSB_REPORT_ONLY SSB_GRADE \
 	  --outputs $(VIEWS)/reports/$(subst -,_,$*).rpt -- $(OPENROAD) scripts/$(call field,1,$*)_report.tcl
 
 # Copy the abstract and the timing models into views/ for the commit

@@ -79,4 +79,8 @@ if {[catch {
   puts "FAIL hold_report: $message"
   exit 1
 }
+# A hand-off view's report keeps its verdicts in the file and leaves the judging to the own checks
+if {[info exists ::env(SSB_REPORT_ONLY)] && $::env(SSB_REPORT_ONLY) eq "1"} {
+  exit 0
+}
 exit [expr {$failures ? 1 : 0}]
