@@ -18,7 +18,37 @@ skew (0.503 ns) against the plan's budgets of 2.6 and 0.5 ns and failed its
 stage, so sign-off never ran. Commit 615c695 lets the view reports keep
 their verdicts without failing the stage. The own checks still judge them.
 
-The release run of 615c695 had not ended when this record was written.
+From a clean clone of commit 615c695, with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt the design from RTL to GDS,
+wrote the hand-off views, ran sign-off at both grades side by side with the
+release bars, then the project's own checks and the bad cases of the views
+and register checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS sextans_ssb: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS sextans_ssb_122m88: 31 passed; not applicable: frozen, levels, faults
+   own checks failed: clock-report check-views
+   check_views failed the dropped pin and the fast model timed with the slow corner loaded, as it must
+   x_check failed both reset values of release 1.1, as it must
+   make exit 2 after 5545 s
+
+The committed views equalled the rebuilt ones (rebuilt) and the figures
+agreed with runs/signoff.csv (record) in both configurations. Under the
+release bars the DRC deck ran its 590 base rules, and density was not
+checked. The sign-off figures equal the development build's (power 15.426
+and 16.123 mW, setup +0.689 and +0.163 ns, hold +0.050 ns, die 2,807,965
+um2). The two own checks failed as on the development build, with the same
+figures:
+
+.. code-block:: text
+
+   FAIL core_clk skew among all sinks 0.503 ns, budget 0.5 ns
+   FAIL rx_clk insertion delay 2.653 ns, budget 2.6 ns
+   FAIL func slow_1p08V_125C pkt_out_data clock-to-output within 2% of the database timed alone: view 3.161 ns, database 3.202 ns at 20 fF, largest difference -3.6% at pkt_out_data[3] cell_rise
+
+Every limit of the clock trees holds. Both misses are listed as open in the
+README; make exits 2 because of them.
 
 Development build
 -----------------

@@ -231,6 +231,17 @@ other files of this folder.
      - 0
      - \-
      - 975,959
+   * - release 3.0, make signoff --release from a clean checkout
+       (runs/release_3_0.rst)
+     - 615c695
+     - final, sign-off PASS at both grades, own checks miss the clock
+       budgets and the views tolerance
+     - 0.163
+     - 0.000
+     - 0.050
+     - 0
+     - 0
+     - 979,457
 
 Closure by class
 ----------------

@@ -19,27 +19,28 @@ development build of the 3.0 design (views committed at 515562a).
 
 ## Status
 
-Release 2.0 at commit b15261d is the signed-off design until release 3.0
-passes its release run. Release 3.0 (commit 615c695) is release 2.0 with a
-122.88 MHz speed grade on the same database: core_clk 8.138 ns, pkt_clk
-16.276 ns, one set of views signed off at both grades. The development
-build of its design and flow (views committed at 515562a) gave, with
-`--record`:
+Release 3.0 at commit 615c695 is the signed-off design: release 2.0 with a
+122.88 MHz speed grade on the same database (core_clk 8.138 ns, pkt_clk
+16.276 ns), one set of views signed off at both grades. From a clean
+checkout of commit 615c695, `make signoff SIGNOFF_FLAGS=--release` gave
+(runs/release_3_0.rst):
 
 ```
-SIGNOFF PASS sextans_ssb: 30 passed; not applicable: frozen, levels, faults, record
-SIGNOFF PASS sextans_ssb_122m88: 30 passed; not applicable: frozen, levels, faults, record
+SIGNOFF PASS sextans_ssb: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF PASS sextans_ssb_122m88: 31 passed; not applicable: frozen, levels, faults
+own checks failed: clock-report check-views
+check_views failed the dropped pin and the fast model timed with the slow corner loaded, as it must
+x_check failed both reset values of release 1.1, as it must
+make exit 2 after 5545 s
 ```
 
-A first release run from a clean checkout of 515562a rebuilt the layout
-with the same stage reports as the development build and then stopped in
-`make views`, whose clock report failed on the plan's budgets (see Open).
-Commit 615c695 keeps those verdicts in the view reports without stopping
-the views, and its release run, `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout, is recorded in runs/release_3_0.rst once it ends. Release
-2.0 stays buildable with `make release-2-0` (not run here) and release 1.2
-with `make release-1-2`. CI (`.ci/run`, empty HOME, clean clone of 515562a)
-passed 13 of 13 steps in 926 s.
+The two own checks that fail are the plan's clock tree budgets, 0.1 ns
+inside the limits, and the views check's 2% tolerance on one bus of the
+functional timing models (see Open). An earlier release run of 515562a
+stopped in `make views` on the first of them, before sign-off. Release 2.0
+at b15261d stays buildable with `make release-2-0` (not run here) and
+release 1.2 with `make release-1-2`. CI (`.ci/run`, empty HOME, clean clone
+of 37b7a14) passed 13 of 13 steps in 763 s.
 
 ## Release 3.0
 
@@ -50,8 +51,9 @@ sum one cycle ahead of its add, loads the lanes' totals with the bias on the
 cycle before a group's first add, strips the strings of rebuffer cells that
 setup repair leaves at global routing, and closes the flow against 8.138 ns
 from synthesis on. The cycle counts, ports and registers are release 2.0's.
-The figures are from the development build, whose views are committed at
-515562a (sign-off's parasitics, slow corner unless named).
+The figures are from the release run of 615c695, equal to those of the
+development build whose views are committed at 515562a (sign-off's
+parasitics, slow corner unless named).
 
 | Target | Limit | 3.0 at 115.2 MHz | 3.0 at 122.88 MHz | Release 2.0 (115.2 MHz) | Source |
 | --- | --- | --- | --- | --- | --- |
@@ -68,7 +70,7 @@ The figures are from the development build, whose views are committed at
 | Domains matched for shift mode | <= 0.2 ns | 0.126 ns | the same | 0.109 ns | scripts/clock_report.tcl |
 | Die area (goal) | <= 2,810,000 um2 | 1857.12 x 1512.00 um, 2,807,965 um2 | the same | 2,786,906 um2 | sign-off goals |
 | Static IR drop, VDD / VSS | <= 3% | 0.087% / 0.139% | 0.092% / 0.147% | 0.069% / 0.147% | sign-off ir |
-| DRC, LVS | 0 | 0 in 862 rules, LVS PASS | the same | the same | sign-off drc, lvs |
+| DRC, LVS | 0 | 0 in 862 rules (590 under the release bars), LVS PASS | the same | the same | sign-off drc, lvs |
 | Detect pass, `detect_cycles - 650000 / lanes` | <= 7,500 | 5,483 (222,150 cycles) | 5,483 | 5,483 | sign-off bench |
 | Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 98.4% lines, 97.7% branches; 27 of 30, 18 of 20 | the same RTL | 98.4%, 97.7%; 28 of 30, 18 of 20 | sign-off coverage, mutants |
 | Instances | about 33,000 (estimate) | 39,209 logic cells at synthesis, buffers and ties aside; 56,068 placed | the same | 38,080; 54,647 | sign-off size, final report |
@@ -145,8 +147,8 @@ runs/release_1_2.rst.
 
 ## Open
 
-No sign-off check fails on release 3.0's development build at either grade.
-Two of the project's own checks fail on it, and these are open or weak:
+No sign-off check fails on release 3.0 at either grade. Two of the
+project's own checks fail on it, and these are open or weak:
 
 - The clock trees keep the limits but miss the plan's budgets, which lie
   0.1 ns inside them (`make clock-report`): rx_clk's insertion delay is
@@ -248,7 +250,7 @@ A clone holds no tags, so releases are named by commit.
 | 1.1 | 3eb1b58 | core reset clears the time reset synchronizer, metal-only ECO | runs/release_1_1.rst, runs/eco_core_reset.rst |
 | 1.2 | abfaa32 | SSS shift adjustment resets to +10 and loop gain to 3, functional ECO with ten inverters on filler sites | runs/release_1_2.rst, runs/eco_reset_values.rst |
 | 2.0 | b15261d | power-reduced revision from RTL: clock gates, rebuilt clock tree, SRAM read enable on reads only | runs/release_2_0.rst, runs/power_breakdown.rst |
-| 3.0 | 615c695 (release run pending) | 122.88 MHz speed grade on the same database: accumulator prefetch, lane bias load, flow closed at 8.138 ns | runs/speed_grade_timing.rst |
+| 3.0 | 615c695 | 122.88 MHz speed grade on the same database: accumulator prefetch, lane bias load, flow closed at 8.138 ns | runs/release_3_0.rst, runs/speed_grade_timing.rst |
 
 Later RTL changes need a reason from a report, a review or a failing test.
 runs/runs.rst lists every run of the flow.
