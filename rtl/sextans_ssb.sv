@@ -464,6 +464,7 @@ module sextans_ssb #(
     .rst_n           (core_reset_n),
     .test_enable     (scan_en),
     .pass_start      (pass_start),
+    .snapshot_request(snapshot_request),
     .beam_start      (beam_start),
     .beam_index      (beam_index),
     .beam_valid      (beam_valid),

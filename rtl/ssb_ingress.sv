@@ -28,12 +28,20 @@ module ssb_ingress (
   logic core_caught_rx_n;
   logic core_up_rx;
   logic write_rst_n;
+  logic intake_meta;
+  logic intake_open;
 
   // Write side
   logic        port_valid;
   logic [11:0] port_i;
   logic [11:0] port_q;
+  logic        held_valid;
+  logic [11:0] held_i;
+  logic [11:0] held_q;
+  logic        write_leaving;
   logic        write_enable;
+  logic        write_epoch;
+  logic        write_restarted;
   logic        gap_pending;
   logic [3:0]  write_bin;
   logic [3:0]  write_gray;
@@ -42,6 +50,7 @@ module ssb_ingress (
   logic        full;
   logic        accept;
   logic        drop;
+  logic        drop_counted;
   logic [15:0] drop_bin;
   logic [15:0] drop_bin_next;
   logic [15:0] drop_gray;
@@ -49,7 +58,10 @@ module ssb_ingress (
 
   // Read side resets
   logic write_up_core;
-  logic write_seen_reset;
+  logic restart_seen;
+  logic epoch_core;
+  logic read_epoch;
+  logic read_release;
   logic core_link_rst_n;
   logic read_rst_n;
 
@@ -107,25 +119,68 @@ module ssb_ingress (
     port_q <= sample_q;
   end
 
-  // Accept only samples captured after the write side left reset
+  // Sample the reset state at the edge that registers the sample, and carry
+  // both through two stages. Writing or dropping is then decided from rx_clk
+  // flops alone, so that a reset pin changing at any time cannot split the
+  // drop count's enable. The core term falls with the pin and rises with the
+  // write side's own release.
+  always_ff @(posedge rx_clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      intake_meta <= 1'b0;
+      intake_open <= 1'b0;
+      held_valid  <= 1'b0;
+    end else begin
+      intake_meta <= rx_rst_n & core_caught_rx_n & core_up_rx;
+      intake_open <= intake_meta;
+      held_valid  <= port_valid;
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    held_i <= port_i;
+    held_q <= port_q;
+  end
+
+  // Leave reset in two steps. The epoch turns one rx_clk cycle before the
+  // write side opens, so that core_clk sees the new epoch first.
   always_ff @(posedge rx_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_enable <= 1'b0;
+      write_leaving <= 1'b0;
+      write_enable  <= 1'b0;
     end else begin
-      write_enable <= 1'b1;
+      write_leaving <= 1'b1;
+      write_enable  <= write_leaving;
+    end
+  end
+
+  always_ff @(posedge rx_clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      write_epoch <= 1'b0;
+    end else if (write_rst_n && !write_leaving) begin
+      write_epoch <= ~write_epoch;
+    end
+  end
+
+  // Mark the write side reopened since the core reset began. The core
+  // reset clears this flag and the read side's copy together.
+  always_ff @(posedge rx_clk or negedge core_caught_rx_n) begin
+    if (!core_caught_rx_n) begin
+      write_restarted <= 1'b0;
+    end else if (write_enable) begin
+      write_restarted <= 1'b1;
     end
   end
 
   // Decide write or drop
   assign full = (write_gray == {~read_gray_rx[3:2], read_gray_rx[1:0]});
-  assign accept = port_valid & write_enable & ~full;
-  assign drop = port_valid & ~accept;
+  assign accept = held_valid & intake_open & write_enable & ~full;
+  assign drop = held_valid & ~accept;
   assign write_bin_next = write_bin + 4'd1;
 
   // Write the FIFO
   always_ff @(posedge rx_clk) begin
     if (accept) begin
-      memory[write_bin[2:0]] <= {gap_pending, port_i, port_q};
+      memory[write_bin[2:0]] <= {gap_pending, held_i, held_q};
     end
   end
 
@@ -143,14 +198,24 @@ module ssb_ingress (
     end
   end
 
-  // Count drops, saturating
+  // Count drops, saturating. One flop takes the decision, so a full FIFO
+  // cleared by an rx reset can change only that flop. A sample still in
+  // the stages when the write side resets goes with the FIFO's contents.
+  always_ff @(posedge rx_clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      drop_counted <= 1'b0;
+    end else begin
+      drop_counted <= held_valid & (~intake_open | (write_enable & full));
+    end
+  end
+
   assign drop_bin_next = drop_bin + 16'd1;
 
   always_ff @(posedge rx_clk or negedge count_rst_n) begin
     if (!count_rst_n) begin
       drop_bin  <= 16'd0;
       drop_gray <= 16'd0;
-    end else if (drop && drop_bin != 16'hffff) begin
+    end else if (drop_counted && drop_bin != 16'hffff) begin
       drop_bin  <= drop_bin_next;
       drop_gray <= drop_bin_next ^ (drop_bin_next >> 1);
     end
@@ -174,19 +239,46 @@ module ssb_ingress (
     .data_out(write_up_core)
   );
 
-  // Hold the read side after a core reset until the write side has been
-  // through its own reset. A short core reset could otherwise end before
-  // rx_clk sees it, and the read side would drain stale words.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_seen_reset <= 1'b0;
-    end else if (!write_up_core) begin
-      write_seen_reset <= 1'b1;
+  // Hold the read side after a core reset until the write side has reopened
+  // since the reset began. The stages clear with the core reset, so a write
+  // side reset missed while core_clk was stopped still counts, and a short
+  // core reset that ends before rx_clk sees it cannot release the read side
+  // onto stale words.
+  ssb_sync u_write_restart_sync (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .data_in (write_restarted),
+    .data_out(restart_seen)
+  );
+
+  assign core_link_rst_n = rst_n & (restart_seen | test_mode);
+
+  // Follow the write side's epoch. An rx reset that core_clk missed while
+  // stopped leaves a new epoch, which resets the read side once more. The
+  // epoch is seen at least one rx_clk cycle before write_up_core rises,
+  // because rx_clk is under half the core_clk rate.
+  ssb_sync u_epoch_sync (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .data_in (write_epoch),
+    .data_out(epoch_core)
+  );
+
+  always_ff @(posedge clk or negedge core_link_rst_n) begin
+    if (!core_link_rst_n) begin
+      read_epoch   <= 1'b0;
+      read_release <= 1'b0;
+    end else begin
+      if (!read_release) begin
+        read_epoch <= epoch_core;
+      end
+      read_release <= write_up_core & (read_epoch == epoch_core);
     end
   end
 
-  assign core_link_rst_n = rst_n & (write_seen_reset | test_mode);
-  assign read_rst_n = core_link_rst_n & (write_up_core | test_mode);
+  // Enter reset straight from write_up_core, so that a write pointer cleared
+  // by an rx reset still arrives a stage after the reset
+  assign read_rst_n = core_link_rst_n & ((write_up_core & read_release) | test_mode);
 
   // Bring the write pointer into core_clk. The third stage makes a pointer
   // cleared by an rx reset arrive no earlier than the reset itself.
@@ -253,7 +345,7 @@ module ssb_ingress (
     .WIDTH(16)
   ) u_drop_count_sync (
     .clk     (clk),
-    .rst_n   (core_link_rst_n),
+    .rst_n   (rst_n),
     .data_in (drop_gray),
     .data_out(drop_gray_core)
   );

@@ -7,6 +7,7 @@ module ssb_measure #(
   input  logic               rst_n,
   input  logic               test_enable,
   input  logic               pass_start,
+  input  logic               snapshot_request,
   input  logic               beam_start,
   input  logic [2:0]         beam_index,
   input  logic               beam_valid,
@@ -66,6 +67,7 @@ module ssb_measure #(
   final_t final_state;
 
   logic                 stamp_arrived;
+  logic                 stamp_owed;
 
   logic                 beam_active;
   logic [2:0]           working_index;
@@ -214,14 +216,18 @@ module ssb_measure #(
     return total;
   endfunction
 
-  // Note the time stamp of the pass
+  // Note the time stamp of the pass, and whether the pass still waits for
+  // one. A refused pass requests none.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stamp_arrived <= 1'b0;
+      stamp_owed    <= 1'b0;
     end else if (pass_start) begin
       stamp_arrived <= 1'b0;
+      stamp_owed    <= snapshot_request;
     end else if (stamp_valid) begin
       stamp_arrived <= 1'b1;
+      stamp_owed    <= 1'b0;
     end
   end
 
@@ -728,8 +734,9 @@ module ssb_measure #(
     end
   end
 
-  // Send the record as consecutive words, header first
-  assign send_ready = record_end || stamp_arrived;
+  // Send the record as consecutive words, header first. A pass end waits
+  // for the pass's own stamp, so that the next pass cannot take it.
+  assign send_ready = stamp_arrived || (record_end && !stamp_owed);
   assign load_word = record_busy && send_ready && (!result_valid || result_ready);
   assign word_last = record_end ? (word == 3'd1) : (word == 3'd6);
   assign incr_select = record_beam;

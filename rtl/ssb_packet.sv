@@ -91,6 +91,7 @@ module ssb_packet #(
   logic link_up;
   logic link_up_1;
   logic link_up_2;
+  logic pkt_reset_seen;
   logic pkt_side_up;
   logic core_side_up;
   logic pkt_side_rst_n;
@@ -99,6 +100,7 @@ module ssb_packet #(
   // Port registers
   logic        in_ready;
   logic        in_port_ready;
+  logic        port_up;
   logic        in_take;
   logic        in_toggle;
   logic [31:0] in_data;
@@ -217,9 +219,19 @@ module ssb_packet #(
   );
 
   always_ff @(posedge clk) begin
-    link_up_1    <= link_up;
-    link_up_2    <= link_up_1;
-    core_side_up <= link_up & link_up_1 & link_up_2;
+    link_up_1 <= link_up;
+    link_up_2 <= link_up_1;
+  end
+
+  // Note that the pkt end has been through its reset since the link reset
+  // began. pkt_clk can be stopped for the whole link reset, so the pkt end
+  // is then held in reset from here until a pkt edge has seen it.
+  always_ff @(posedge clk) begin
+    if (!pkt_side_up) begin
+      pkt_reset_seen <= 1'b1;
+    end else if (!link_up) begin
+      pkt_reset_seen <= 1'b0;
+    end
   end
 
   // Reset the pkt_clk link flops on a pkt_clk edge, never at a time unrelated
@@ -228,14 +240,35 @@ module ssb_packet #(
   // The core end enters reset no later and leaves it no earlier than the
   // pkt end.
   always_ff @(posedge pkt_clk) begin
-    pkt_side_up <= link_up & link_up_1;
+    pkt_side_up <= link_up & link_up_1 & pkt_reset_seen;
+  end
+
+  // Clear the core end's flag with the core reset too, since after a core
+  // reset with core_clk stopped, the core reset can end before link_up falls
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_side_up <= 1'b0;
+    end else begin
+      core_side_up <= link_up & link_up_1 & link_up_2 & pkt_reset_seen & pkt_side_up;
+    end
   end
 
   assign pkt_side_rst_n = pkt_side_up | test_mode;
   assign core_side_rst_n = rst_n & (core_side_up | test_mode);
 
+  // Mark the port out of reset a pkt edge after either pin rises
+  always_ff @(posedge pkt_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      port_up <= 1'b0;
+    end else begin
+      port_up <= 1'b1;
+    end
+  end
+
   // Packet-in port
-  assign in_take = pkt_in_valid & in_ready;
+  // Take a word only while both copies of ready are high, since the port's
+  // copy clears at once with either pin
+  assign in_take = pkt_in_valid & in_ready & in_port_ready;
 
   always_ff @(posedge pkt_clk or negedge pkt_side_rst_n) begin
     if (!pkt_side_rst_n) begin
@@ -272,8 +305,9 @@ module ssb_packet #(
 
   assign pkt_in_ready = in_port_ready;
 
-  // Packet-out port
-  assign out_load = next_valid & (~out_valid | pkt_out_ready);
+  // Packet-out port. Load no word until the port is out of reset, so that
+  // none leaves while pkt_out_valid is held low.
+  assign out_load = next_valid & port_up & (~out_valid | pkt_out_ready);
 
   always_ff @(posedge pkt_clk or negedge pkt_side_rst_n) begin
     if (!pkt_side_rst_n) begin

@@ -50,6 +50,8 @@ module ssb_timestamp (
   logic        core_link_rst_n;
   logic        pending;
   logic        issued;
+  logic        renewed;
+  logic        stamp_take;
   logic        request;
   logic        acknowledge_meta;
   logic        acknowledge_core;
@@ -206,16 +208,29 @@ module ssb_timestamp (
   assign acknowledged = issued & (request == acknowledge_core);
 
   // Keep a request pending through a ts reset, so that it is issued again
-  // once both sides are out of reset
+  // once both sides are out of reset. A request that arrives while another
+  // is issued renews it, and the older acknowledgement then only clears the
+  // way for a new toggle, since its time is older than the request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-    end else if (snapshot_request) begin
-      pending <= 1'b1;
-    end else if (acknowledged) begin
-      pending <= 1'b0;
+      renewed <= 1'b0;
+    end else begin
+      if (snapshot_request) begin
+        pending <= 1'b1;
+      end else if (acknowledged && !renewed) begin
+        pending <= 1'b0;
+      end
+
+      if (acknowledged || !issued) begin
+        renewed <= 1'b0;
+      end else if (snapshot_request && issued) begin
+        renewed <= 1'b1;
+      end
     end
   end
+
+  assign stamp_take = acknowledged & ~renewed & ~snapshot_request;
 
   // Toggle the request
   always_ff @(posedge clk or negedge core_link_rst_n) begin
@@ -235,7 +250,7 @@ module ssb_timestamp (
     if (!rst_n) begin
       stamp_valid <= 1'b0;
     end else begin
-      stamp_valid <= acknowledged;
+      stamp_valid <= stamp_take;
     end
   end
 
@@ -243,7 +258,7 @@ module ssb_timestamp (
   // holding register's crossing
   ssb_clock_gate u_stamp_gate (
     .clk        (clk),
-    .enable     (acknowledged),
+    .enable     (stamp_take),
     .test_enable(test_enable),
     .gated_clk  (stamp_clock)
   );

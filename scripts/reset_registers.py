@@ -100,7 +100,11 @@ for name, cell in module["cells"].items():
     if not name.startswith("$driver$"):
         sys.exit(f"reset_registers: register cell {name} has no RTL name")
     at_once = reset_ports(reset, False)
-    clocked = reset_ports(reset, True) - at_once
+    clocked = reset_ports(reset, True)
+    # Add the source's resets to a synchronizer stage, whose value after a release is the far domain's
+    if name.endswith((".sync_meta", ".sync_out")):
+        clocked |= reset_ports(cell["connections"]["D"], True)
+    clocked -= at_once
     columns = [",".join(sorted(ports)) or "-" for ports in (at_once, clocked)]
     lines.append(f"{name[len('$driver$'):]} {len(cell['connections']['Q'])} {columns[0]} {columns[1]}")
 lines.sort()
