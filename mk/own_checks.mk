@@ -8,12 +8,12 @@ CHECK_CORNERS ?= slow typ fast
 CHECK_MODES ?= func shift
 SPEF_DIR ?= build/signoff/full/parasitics
 CHECK_OPENROAD = openroad -no_init -no_splash -exit
-OWN_CHECK_TARGETS = outline-report scan-flush x-check clock-report hold-report check-views
+OWN_CHECK_TARGETS = outline-report scan-flush x-check reset-bench clock-report hold-report check-views
 # The views check reads the final views, which CI does not build, so make signoff runs its bad case after the views
 OWN_CHECK_BAD_TARGETS = $(addsuffix -bad,$(filter-out check-views,$(OWN_CHECK_TARGETS)))
 
-.PHONY: own-checks own-checks-bad outline-report scan-flush x-check x-check-synth x-check-final clock-report hold-report \
-  outline-report-bad scan-flush-bad x-check-bad clock-report-bad hold-report-bad
+.PHONY: own-checks own-checks-bad outline-report scan-flush x-check x-check-synth x-check-final reset-bench clock-report \
+  hold-report reset-bench-bad outline-report-bad scan-flush-bad x-check-bad clock-report-bad hold-report-bad
 
 # Run every check, so that one miss does not hide the others, and fail at the end
 own-checks own-checks-bad:
@@ -43,6 +43,15 @@ x-check x-check-synth:
 x-check-final:
 	python3 scripts/x_check.py --netlist $(BUILD)/final.v --work $(OWN_CHECKS)/x_check_final $(X_CHECK_ARGS)
 
+# Reset bench on the synthesized and final netlists, at both speed grades
+reset-bench:
+	@status=0; \
+	for stage in synth final; do \
+	  echo "== reset bench on $(BUILD)/$$stage.v"; \
+	  BUILD_DIR=$(abspath $(OWN_CHECKS))/reset_bench_$$stage sh tests/resets/run.sh --netlist $(BUILD)/$$stage.v || status=1; \
+	done; \
+	exit $$status
+
 # Clock trees and hold at every corner in both modes, one corner a session
 # The final database takes sign-off's SPEF of the same corner when that is newer, else the reports extract their own
 clock-report hold-report: %-report:
@@ -70,6 +79,19 @@ outline-report-bad:
 	if [ $$status -eq 0 ]; then echo "outline_report passed a 1.8:1 outline"; exit 1; fi; \
 	grep -q "^FAIL outline aspect ratio 1.796" $(OWN_CHECKS)/outline_bad.log || { echo "outline_report failed for another reason"; exit 1; }; \
 	echo "outline_report failed the 1.8:1 outline, as it must"
+
+# The reset bench must fail the time stamp case on a copy of the RTL whose pass end leaves before its stamp and whose
+# handshake takes an older acknowledgement for a new request
+RESET_BENCH_BAD = $(abspath $(OWN_CHECKS))/reset_bench_bad
+reset-bench-bad:
+	@rm -rf $(RESET_BENCH_BAD) && mkdir -p $(RESET_BENCH_BAD)
+	@cp -r rtl $(RESET_BENCH_BAD)/
+	@patch -s -p1 -d $(RESET_BENCH_BAD) < tests/cases/resets_stamp_handshake.patch || { echo "the patch does not apply"; exit 1; }
+	@RTL_ROOT=$(RESET_BENCH_BAD)/rtl BUILD_DIR=$(RESET_BENCH_BAD) sh tests/resets/run.sh +test=detect_mask_zero \
+	  > $(RESET_BENCH_BAD)/run_bad.log 2>&1; status=$$?; tail -n 3 $(RESET_BENCH_BAD)/run_bad.log; \
+	if [ $$status -eq 0 ]; then echo "the reset bench passed a pass end sent before its stamp"; exit 1; fi; \
+	grep -q "^FAIL .*stamp" $(RESET_BENCH_BAD)/run_bad.log || { echo "the reset bench failed for another reason"; exit 1; }; \
+	echo "the reset bench failed the stamp taken from an older request, as it must"
 
 scan-flush-bad:
 	@mkdir -p $(OWN_CHECKS)

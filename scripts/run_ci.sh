@@ -27,6 +27,7 @@ run_step() {
 run_step model_check bash -c "python3 model/check_model.py && python3 model/generate_cases.py --check"
 run_step timestamp_unit bash tests/timestamp/run.sh
 run_step gating_bench bash tests/gating/run.sh
+run_step reset_bench bash tests/resets/run.sh
 run_step reset_state make reset-state
 run_step reset_state_bad make reset-state-bad
 run_step signoff_function signoff run signoff/sextans_ssb.toml --only lock,design,bench,mutants,coverage \
@@ -34,6 +35,7 @@ run_step signoff_function signoff run signoff/sextans_ssb.toml --only lock,desig
 run_step signoff_bench_122m88 signoff run signoff/sextans_ssb_122m88.toml --only lock,design,bench \
     --out build/ci/signoff_bench_122m88
 run_step flow_place make ci-place
+run_step reset_bench_synth bash tests/resets/run.sh --netlist build/sextans_ssb/synth.v
 run_step x_check_register_bad make x-check-register-bad
 run_step known_misses make known-misses
 run_step signoff_early make early
