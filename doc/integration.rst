@@ -142,6 +142,9 @@ puts pkt_clk earlier than core_clk, or more than 0.35 ns later, breaks those
 paths. rx_clk and ts_clk cross into core_clk only through the partition's
 own synchronizers.
 
+Outside a reset, you can stop and restart core_clk together with pkt_clk,
+and rx_clk, while no sample is offered, no packet moves and no pass runs.
+
 Resets
 ------
 

@@ -50,8 +50,9 @@ pkt_out_valid before the word is taken.
 
 A sample is taken at a rising rx_clk edge where sample_valid is 1. The
 nominal rate is one sample every four rx_clk cycles (7.68 Msps). The block
-accepts a sample on every rx_clk cycle in bursts of up to 4, and any rate up
-to 7.68 Msps on average, without drops.
+takes samples without drops in bursts of up to 4 on consecutive rx_clk
+cycles, provided that any n consecutive rx_clk cycles hold at most 4 + n/4
+samples.
 
 gps_time and gps_pps are sampled on ts_clk. gps_time must be stable from one
 ts_clk cycle before the rising gps_pps edge until one cycle after it.
@@ -133,7 +134,8 @@ Word Bits   Field
 3    9:0    SSS metric, L2 of the best SSS sum power, 1/16 units
 3    20:16  SSS shift used for the bin store
 3    31:24  SSB count of the beam at the start of its computation
-4    23:0   frequency offset, the beam's phase increment, signed
+4    23:0   frequency offset, the beam's phase increment when the result
+            is sent, signed
 5    31:0   GPS second of the time stamp
 6    23:0   tick count of the time stamp, 100 ns units
 ==== ====== ===============================================================
@@ -161,9 +163,14 @@ Word Bits   Field
 3    31:16  refused detect count, saturating
 ==== ====== ===============================================================
 
+A core reset clears the packet error count and the refused detect count,
+which are kept in the core domain. A pkt reset leaves them unchanged.
+
 Pass end payload: bits 7:0 are the beam mask of the pass, bit 8 is 1 when the
 pass was refused. A pass is refused, with no result packets, while the
-reference is not loaded.
+reference is not loaded. A detect command with mask 0 runs a pass without
+results, which sends only its pass end packet. The pass end of a pass that is
+not refused is sent only once the pass's time stamp has arrived.
 
 Registers
 ---------
@@ -241,14 +248,14 @@ Idle and grants
 A unit takes a register write only while it is idle, and grants it only if it
 will stay idle until the write is complete. Reads wait in the same way.
 The rotator and accumulator follow the sample timeline. They stop being idle
-2 samples before the start of any beam's PSS window, that is at index
-(start - 2) modulo the period, and become idle again once that beam's loop
-update has been written, or straight after its SSS window where no loop
-update is made. The rotator is idle only while the accumulator is idle too.
-While the timeline is not armed both are idle. After a core reset, and after
-a write that arms the timeline, both stay idle until they take their first
-sample, since no SSB can be in progress before it. The correlator is idle while
-no detect pass runs and no reference load is open.
+2 samples before the start of any beam's PSS window, once the index of the
+next sample is (start - 2) modulo the period, and become idle again when that
+beam's loop update has been written, or straight after its SSS window where
+no loop update is made. The rotator is idle only while the accumulator is
+idle too. While the timeline is not armed both are idle. After a core reset,
+and after a write that arms the timeline, both stay idle until they take
+their first sample, since no SSB can be in progress before it. The correlator
+is idle while no detect pass runs and no reference load is open.
 
 Requests that meet
 ------------------
@@ -258,8 +265,11 @@ Case                                       Outcome
 ========================================== ==================================================
 accumulator and correlator on one beam     the accumulator takes the SRAM, the pass stalls
 SRAM in one cycle                          one cycle and loses nothing
-an SSB of a beam during that beam's        the result is sent with overlap = 1, and its
-computation in a pass                      fields then hold no defined value
+an SSB of a beam during that beam's        the result is sent with overlap = 1. PCI,
+computation in a pass                      N_ID2, tau, detected, SS-RSRP, SS-SINR, SSS
+                                           metric and SSS shift then hold no defined
+                                           value. Buffer valid, SSB count, frequency
+                                           offset and the time stamp keep their meaning.
 configuration write and loop update        cannot meet: the write waits while the rotator
 on one increment                           is busy, and the loop update comes before idle
 write to the increment as an SSB ends      waits until the beam's loop update is written,
@@ -267,15 +277,20 @@ write to the increment as an SSB ends      waits until the beam's loop update is
 write to the increment as an SSB starts    a write granted before the busy window takes
                                            effect for every sample of that SSB; a later one
                                            waits until the SSB's loop update is written
-reference load and detect pass             a load waits while a pass runs; a detect command
-                                           waits while a load is open
+reference load and detect pass             the header and the first payload words of a
+                                           load can be taken during a pass, and the rest
+                                           wait with pkt_in_ready low until the pass has
+                                           ended. A detect command waits while a load is
+                                           open.
 detect command before the reference        the pass is refused, with a pass end packet
 is loaded                                  with bit 8 set
 detect command for a beam whose valid      that beam is reported as not detected,
 flag is clear                              without reading its buffer
 two beams' windows that overlap            the lower beam index takes the samples that both
-                                           windows hold, and the other beam's SSB is not
-                                           completed (its valid flag is not set by it)
+                                           windows hold. The other beam still takes the
+                                           samples that only its own windows hold, but its
+                                           SSB is not completed (its valid flag is not set
+                                           by it).
 ========================================== ==================================================
 
 Reference loading
@@ -308,13 +323,17 @@ core_rst_n       Every register and count of the core domain returns to its rese
                  abandons the packets in progress in both directions. A packet out
                  that was partly sent is not completed. The receiver must discard
                  it when the next first = 1 arrives. After the reset the parser
-                 discards words until a header. Samples are dropped and counted
-                 until the core domain is released.
+                 discards words until a header. The sample FIFO's write side
+                 sees the release through its own synchronizers. The first
+                 sample that it takes is the one offered at the fifth
+                 rising rx_clk edge after core_rst_n rises, and samples offered
+                 before that edge are dropped and counted.
 pkt_rst_n        The packet in progress in each direction is abandoned as for
-                 core_rst_n, a reference load in progress is ended with the
-                 reference loaded flag clear, queued results are discarded, and a
-                 write or read waiting for a grant is dropped. The core domain and
-                 its registers are otherwise unchanged, and a detect pass in
+                 core_rst_n, and a reference load in progress is ended with the
+                 reference loaded flag clear. Every packet out that is queued or
+                 being built, read replies and status included, is discarded, and
+                 a write or read waiting for a grant is dropped. The core domain
+                 and its registers are otherwise unchanged, and a detect pass in
                  progress runs on and sends its remaining results after the reset.
 rx_rst_n         The sample FIFO empties at both ends. When samples arrive again,
                  the core domain discards its current SSB, clears every valid flag
@@ -329,9 +348,9 @@ ts_rst_n         The time stamp's second and tick count return to 0 and time val
 ================ ================================================================
 
 The first transfer after a reset ends may be made in the first cycle in which
-the port's ready is 1. A sample offered in the first rx_clk cycle after the
-reset synchronizer releases is accepted when the core domain is also out of
-reset.
+the port's ready is 1. After an rx reset alone, a sample offered in the first
+rx_clk cycle after the reset synchronizer releases is accepted. After a core
+reset, the first sample is taken as the core_rst_n row gives.
 
 A reset can be asserted and released while its domain's clock is stopped.
 The domain then leaves reset on the second rising edge after its clock starts

@@ -63,9 +63,9 @@ Sample timeline
 
 The rotator numbers the samples that it takes from the FIFO with a sample
 index, which counts from 0 to the period's last index (rotator register
-0x11) and wraps to 0. After a core reset the timeline is armed and the next
-sample has index 0. A write to rotator address 0x12 arms the timeline and
-sets the index of the next sample.
+0x11) and wraps to 0. After a core reset the timeline is armed, and the first
+FIFO word takes index 0 whatever its gap bit. A write to rotator address 0x12
+arms the timeline and sets the index of the next sample.
 
 Beam b's SSB occupies two windows of 256 samples each: the PSS window starts
 at index P_b (register 0x08 + b) and the SSS window at index
@@ -186,7 +186,9 @@ snapshot by toggling a request, which crosses into ts_clk through a
 synchronizer. The time domain then copies second, tick count, time valid and
 holdover into a holding register that is stable until the next request, and
 toggles an acknowledgement, which crosses back through a synchronizer before
-the core domain reads the holding register. The edge detector's
+the core domain reads the holding register. A request that arrives while
+another is in flight is issued again after the older acknowledgement, which
+is then not taken as a stamp. The edge detector's
 previous-level flop resets to 1, so a reset released while gps_pps is high
 makes no edge.
 
@@ -313,9 +315,10 @@ Each valid sample is written into an 8-word FIFO of 25-bit words
 written after the write side leaves reset and on the first word after a
 dropped sample. A sample is dropped, and the 16-bit drop count (saturating,
 Gray-coded into the core domain) increments, when the FIFO is full or while
-the core side is in reset. The core side pops a word as soon as one is
-there. The rotator and the accumulator take a sample every 12 core cycles at
-the most, 20% faster than the nominal 15, so the FIFO never backs up.
+the write side is in reset, which lasts a few rx_clk cycles beyond a core
+reset. The core side pops a word as soon as one is there. The rotator and the
+accumulator take a sample every 12 core cycles at the most, 20% faster than
+the nominal 15, so the FIFO never backs up.
 
 Packet unit
 -----------
@@ -354,6 +357,21 @@ both assertion and release, so that no register that feeds running logic is
 cleared at a time unrelated to its clock. The FIFO read side blocks reads
 from the cycle in which it sees the write side in reset, because the write
 pointer's synchronizer has one more stage than the reset's.
+
+A domain's clock can be stopped for a whole reset, so no end of a crossing
+relies on sampling the other end's reset flag while it is low. The FIFO
+write side sets a restarted flag once it has reopened, and the core reset
+clears that flag and the read side's synchronizer of it together, so the
+read side leaves a core reset only on a positive sign that the write side
+has been through its own. The write side also turns an epoch bit each time it
+leaves reset, one rx_clk cycle before it opens, and the read side resets
+again on a new epoch, which covers an rx reset that a stopped core_clk
+missed. The write side decides between writing and dropping from the reset
+state sampled at the edge that registers the sample and carried with it, and
+one flop takes the drop decision, so a reset pin that changes at any time
+cannot split the drop count's update. The packet link's core end leaves
+reset only after a pkt_clk edge has reset the pkt end, and the pkt end loads
+no word until the port itself is out of reset.
 
 Memories
 --------
