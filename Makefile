@@ -120,6 +120,16 @@ release-2-0:
 	git worktree add --detach $(RELEASE_2_0) $(RELEASE_2_0_COMMIT)
 	$(MAKE) -C $(RELEASE_2_0) signoff SIGNOFF_FLAGS=--release
 
+# Release 3.0 rebuilt from its commit in a worktree of its own and signed off there at both grades, as its README describes
+RELEASE_3_0_COMMIT = 615c695e42773a1b2efce8c0e0b669f353b9cc7a
+RELEASE_3_0 = build/release_3_0
+.PHONY: release-3-0
+release-3-0:
+	if [ -d $(RELEASE_3_0) ]; then git worktree remove --force $(RELEASE_3_0); fi
+	git worktree prune
+	git worktree add --detach $(RELEASE_3_0) $(RELEASE_3_0_COMMIT)
+	$(MAKE) -C $(RELEASE_3_0) signoff SIGNOFF_FLAGS=--release
+
 # Flow through global placement, with the checks that CI holds it to
 ci-place: place_global
 	for mode in func shift flow; do \
