@@ -101,10 +101,10 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n pkt_rst_n r
 set_false_path -hold -from [get_ports {core_rst_n pkt_rst_n rx_rst_n ts_rst_n}]
 
 # Sample FIFO, rx_clk to core_clk
-# Bound the Gray write pointer, the write side's reset state and the Gray drop count into their synchronizers, since rx_clk is asynchronous to core_clk
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins {u_ingress.u_write_pointer_sync.sync_meta*/D u_ingress.u_write_reset_sync.sync_meta*/D u_ingress.u_drop_count_sync.sync_meta*/D}]
+# Bound the Gray write pointer, the write side's reset, restart and epoch flags and the Gray drop count into their synchronizers, since rx_clk is asynchronous to core_clk
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins {u_ingress.u_write_pointer_sync.sync_meta*/D u_ingress.u_write_reset_sync.sync_meta*/D u_ingress.u_write_restart_sync.sync_meta*/D u_ingress.u_epoch_sync.sync_meta*/D u_ingress.u_drop_count_sync.sync_meta*/D}]
 # Drop hold into these first stages, which may go metastable by design
-set_false_path -hold -from [get_clocks rx_clk] -to [get_pins {u_ingress.u_write_pointer_sync.sync_meta*/D u_ingress.u_write_reset_sync.sync_meta*/D u_ingress.u_drop_count_sync.sync_meta*/D}]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_pins {u_ingress.u_write_pointer_sync.sync_meta*/D u_ingress.u_write_reset_sync.sync_meta*/D u_ingress.u_write_restart_sync.sync_meta*/D u_ingress.u_epoch_sync.sync_meta*/D u_ingress.u_drop_count_sync.sync_meta*/D}]
 # Bound the FIFO words, which the synchronized write pointer qualifies before the read side loads them
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_ingress.memory*}] -to [get_clocks core_clk]
 # Drop hold on the FIFO words, which stand still while the read side can load them
