@@ -394,18 +394,19 @@ which the valid flags cover.
 Floorplan
 ---------
 
-The outline follows from the 56% starting utilization and the frozen
-netlist. In the clean-checkout sign-off run (runs/signoff_clean.rst), the
-synthesized netlist has 39,645 cells (681,500 um2) once the synthesis buffers
-and ties are left out, and after scan replacement the standard cells take
-841,653 um2 and the nine SRAMs 687,248 um2. The core therefore needs
-(841,653 + 687,248) / 0.56 = 2,730,180 um2. The width is set by a row of four
-beam SRAMs (4 x 416.64 = 1,666.56 um), two 20 um spaces and the 130 um gap for
-the south pins, 1,836.56 um, which rounds up to 1,836.96 um on the 0.48 um
-site grid. The height is then 2,730,180 / 1,836.96 = 1,486.25 um, which
-rounds up to 394 rows of 3.78 um, or 1,489.32 um. This gives an aspect ratio
-of 1.233 and a utilization of 55.88%. With the 10.08 um and 11.34 um margins
-for the power ring, the die is 1,857.12 x 1,512.00 um (2,807,965 um2).
+The outline follows from the 56.1% starting utilization and the frozen
+netlist. In the development build of release 3.1, the synthesized netlist
+has 39,498 cells (684,188 um2) once the synthesis buffers and ties are left
+out, and after scan replacement the standard cells take 845,989 um2 and the
+nine SRAMs 687,248 um2. The core therefore needs (845,989 + 687,248) / 0.561
+= 2,733,043 um2. The width is set by a row of four beam SRAMs (4 x 416.64 =
+1,666.56 um), two 20 um spaces and the 130 um gap for the south pins,
+1,836.56 um, which rounds up to 1,836.96 um on the 0.48 um site grid. The
+height is then 2,733,043 / 1,836.96 = 1,487.81 um, which rounds up to 394
+rows of 3.78 um, or 1,489.32 um. This gives an aspect ratio of 1.233 and a
+utilization of 56.04%. With the 10.08 um and 11.34 um margins for the power
+ring, the die is 1,857.12 x 1,512.00 um (2,807,965 um2). At 56% the 3.1
+netlist would take a 395th row and a die of 2,814,985 um2.
 
 The floorplan stage sizes the core from the netlist in the same way, so a
 netlist that grows also grows the die. The die must stay within 2,810,000

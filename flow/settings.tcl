@@ -3,7 +3,7 @@
 # Design
 set design sextans_ssb
 set build_dir build/sextans_ssb
-set thread_count 8
+set thread_count 14
 
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -36,7 +36,7 @@ set flow_grade 122m88
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
-set core_utilization 0.56
+set core_utilization 0.561
 set max_aspect_ratio 1.6
 set die_margin_x 10.08
 set die_margin_y 11.34
