@@ -6,6 +6,28 @@ five clock inputs and four reset inputs. This page lists what the chip
 around it must provide, and what the receiver of its packets must do with
 them. Ports, packets and registers are in the interface document.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with its resets and the time stamp handshake
+mended, laid out again from RTL. Its ports, registers, speed grades, modes
+and cycle counts are release 3.0's. For the chip it differs in these ways:
+
+- A core reset through which core_clk is stopped, a pkt reset through which
+  pkt_clk is stopped and an rx reset through which core_clk is stopped leave
+  the block as the same reset with the clocks running does. In release 3.0
+  they did not, so do not rely on them with a 3.0 partition.
+- A sample offered at the fall of core_rst_n is dropped and counted.
+- A pass end waits for its pass's time stamp, so a detect with mask 0 ends
+  about 0.4 us after its header, and a pass that follows it at once takes
+  its own stamp.
+- The die is release 3.0's, 1,857.12 x 1,512.00 um. On the workload at the
+  typical corner, sign-off's power check gives 15.74 mW at 115.2 MHz and
+  16.45 mW at 122.88 MHz.
+- The clock insertion delays below are the release 3.1 figures. core_clk's
+  latest sink is 19 ps over the specification's 2.7 ns at the slow corner.
+- The timing models, abstract, netlist and SPEF are new.
+
 Release 3.0
 -----------
 
@@ -27,8 +49,7 @@ interface document is unchanged. For the chip it differs in these ways:
 - On the workload at the typical corner, sign-off's power check gives 15.43
   mW at 115.2 MHz and 16.12 mW at 122.88 MHz, against 15.45 mW for release
   2.0.
-- The timing models, abstract, netlist and SPEF are new. The clock insertion
-  delays below are the release 3.0 figures.
+- The timing models, abstract, netlist and SPEF are new.
 
 Release 2.0
 -----------
@@ -213,28 +234,28 @@ Each clock port feeds a port buffer, the domain's clock mux and the domain's
 own tree. Balance the chip's clock tree to the insertion delays below, from
 the port to the sinks, in functional mode on the final layout with sign-off's
 extraction. The core_clk figures include the nine SRAM clock pins, which are
-clocked 0.23 to 0.26 ns ahead of the flops' mean at the slow corner.
+clocked 0.23 to 0.31 ns ahead of the flops' mean at the slow corner.
 
 ========== ======================== ======================== ========================
 Clock      Slow (min / mean / max)  Typical                  Fast
 ========== ======================== ======================== ========================
-core_clk   2.085 / 2.372 / 2.664 ns 1.344 / 1.533 / 1.711 ns 0.923 / 1.056 / 1.167 ns
-pkt_clk    2.269 / 2.315 / 2.333 ns 1.443 / 1.488 / 1.504 ns 0.981 / 1.017 / 1.029 ns
-rx_clk     2.085 / 2.273 / 2.388 ns 1.341 / 1.467 / 1.543 ns 0.922 / 1.011 / 1.063 ns
-ts_clk     2.235 / 2.263 / 2.359 ns 1.422 / 1.444 / 1.520 ns 0.964 / 0.983 / 1.047 ns
+core_clk   2.119 / 2.456 / 2.719 ns 1.372 / 1.599 / 1.823 ns 0.948 / 1.107 / 1.294 ns
+pkt_clk    2.315 / 2.331 / 2.357 ns 1.472 / 1.495 / 1.503 ns 1.003 / 1.021 / 1.029 ns
+rx_clk     2.211 / 2.387 / 2.520 ns 1.413 / 1.535 / 1.627 ns 0.965 / 1.055 / 1.121 ns
+ts_clk     2.316 / 2.337 / 2.364 ns 1.487 / 1.505 / 1.521 ns 1.022 / 1.037 / 1.052 ns
 ========== ======================== ======================== ========================
 
-Every maximum is within the 2.7 ns that the specification allows. In shift
-mode the core_clk maximum is 2.674 ns at the slow corner. pkt_clk must
-reach its pin between 0 and 0.35 ns after core_clk. The two trees are built
-so that their skew at the crossing flops, with that offset at its worst,
-stays within 0.6 ns (0.422 ns from core_clk to pkt_clk and 0.462 ns back at
-the slow corner). In shift mode scan_clk drives all four trees through the
-clock muxes, and the four domains' mean insertion delays are matched within
-0.109 ns at the slow corner, 0.091 ns at typical and 0.073 ns at fast. The
-figures come from the view reports (``make views``) of the development
-build of commit b15261d. The make target clock-report gives them for every
-corner and mode.
+The core_clk maximum is 19 ps over the 2.7 ns that the specification
+allows, and 2.736 ns in shift mode at the slow corner. Every other maximum is
+within it. pkt_clk must reach its pin between 0 and 0.35 ns after core_clk.
+The two trees are built so that their skew at the crossing flops, with that
+offset at its worst, stays within 0.6 ns (0.389 ns from core_clk to pkt_clk
+and 0.372 ns back at the slow corner). In shift mode scan_clk drives all
+four trees through the clock muxes, and the four domains' mean insertion
+delays are matched within 0.117 ns at the slow corner, 0.102 ns at typical
+and 0.084 ns at fast. The figures come from the view reports (``make
+views``) of the build of commit cdcd641. The make target clock-report gives
+them for every corner and mode.
 
 Supplies and IR drop
 --------------------

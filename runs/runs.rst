@@ -242,6 +242,36 @@ other files of this folder.
      - 0
      - 0
      - 979,457
+   * - release 3.1 development build, reset mends, before the crossing
+       bounds (runs/release_3_1.rst)
+     - 0d2078f
+     - route, stopped: the new synchronizers timed within one period
+     - -1.290
+     - -10.128
+     - 0.020
+     - 0
+     - 0
+     - 981,030
+   * - release 3.1 development build, crossing bounds added
+     - 3f2978b
+     - final, die over its goal (395 rows at 56%)
+     - 0.151
+     - 0.000
+     - 0.056
+     - 0
+     - 0
+     - 983,927
+   * - release 3.1, 56.1% utilization, 14 threads, make signoff --release
+       in the build folder of its commit (runs/release_3_1.rst)
+     - cdcd641
+     - final, sign-off passes every check but record, own checks miss
+       core_clk's insertion and skew and the views tolerance
+     - 0.152
+     - 0.000
+     - 0.057
+     - 0
+     - 0
+     - 987,456
 
 Closure by class
 ----------------

@@ -12,35 +12,88 @@ ts_clk, scan_clk), two modes (func, shift) and nine SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed release 3.0 design: eight beam SRAMs in two rows,
+The picture is the routed release 3.1 design: eight beam SRAMs in two rows,
 the reference SRAM in the middle, samples and time on the west edge, packets
 on the east edge, clocks, resets and test in the south gap. It is from the
-development build of the 3.0 design (views committed at 515562a).
+build of commit cdcd641.
 
 ## Status
 
-Release 3.0 at commit 615c695 is the signed-off design: release 2.0 with a
-122.88 MHz speed grade on the same database (core_clk 8.138 ns, pkt_clk
-16.276 ns), one set of views signed off at both grades. From a clean
-checkout of commit 615c695, `make signoff SIGNOFF_FLAGS=--release` gave
-(runs/release_3_0.rst):
+Release 3.1 at commit cdcd641 is release 3.0 with the resets of the sample
+FIFO and the packet link and the time stamp handshake mended, laid out again
+from RTL at both speed grades (core_clk 8.68 ns and 8.138 ns). In the build
+folder of commit cdcd641, every stage of which was built from that commit's
+files, `make signoff SIGNOFF_FLAGS=--release` gave (runs/release_3_1.rst):
 
 ```
-SIGNOFF PASS sextans_ssb: 31 passed; not applicable: frozen, levels, faults
-SIGNOFF PASS sextans_ssb_122m88: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF FAIL sextans_ssb (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+SIGNOFF FAIL sextans_ssb_122m88 (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
 own checks failed: clock-report check-views
-check_views failed the dropped pin and the fast model timed with the slow corner loaded, as it must
-x_check failed both reset values of release 1.1, as it must
-make exit 2 after 5545 s
 ```
 
-The two own checks that fail are the plan's clock tree budgets, 0.1 ns
-inside the limits, and the views check's 2% tolerance on one bus of the
-functional timing models (see Open). An earlier release run of 515562a
-stopped in `make views` on the first of them, before sign-off. Release 2.0
-at b15261d stays buildable with `make release-2-0` (not run here) and
-release 1.2 with `make release-1-2`. CI (`.ci/run`, empty HOME, clean clone
-of 37b7a14) passed 13 of 13 steps in 763 s.
+Every check passed but record, which failed only because power moved 2.05%
+from release 3.0's recorded figures (15.742 against 15.425 mW, 16.454
+against 16.123 mW) and the two new synchronizers add 4 excepted endpoints.
+Sign-off with `--record` renews runs/signoff.csv (at 115.2 MHz: `SIGNOFF
+PASS sextans_ssb: 30 passed; not applicable: frozen, levels, faults,
+record`); the `--release` run after it is in runs/release_3_1.rst. Release
+3.1 is not closed: the project's clock report finds core_clk's latest sink
+19 to 36 ps over the requirements' 2.7 ns insertion delay and its flops'
+spread at the 0.6 ns skew limit (see Open). Release 3.0 at 615c695 stays buildable with `make release-3-0`,
+release 2.0 at b15261d with `make release-2-0` and release 1.2 with `make
+release-1-2` (none run here). CI (`.ci/run`, empty HOME, clean clone of
+3f2978b, the RTL, tests and constraints of the release) passed 15 of 15
+steps.
+
+## Release 3.1
+
+Release 3.1 mends five faults of release 3.0 that a top-level simulation
+showed, each with a test in the reset bench (tests/resets) that fails on the
+release 3.0 RTL and passes on 3.1's RTL, synthesized netlist and final
+netlist, at LANES 3 and 6 and at both grades:
+
+| Test | Release 3.0 | Mend in 3.1 |
+| --- | --- | --- |
+| core_reset_clock_stopped | sample intake stops for good after a core reset through which core_clk is stopped | the FIFO read side waits for a restarted flag that the core reset clears on both sides |
+| pkt_reset_clock_stopped, pkt_reset_clock_stopped_detect | after a pkt reset with pkt_clk stopped, a request runs twice and words leave without a header or while valid is low | the link's core end leaves reset only after a pkt_clk edge has reset the pkt end; words move only while the port is out of reset |
+| detect_mask_zero | a pass that follows a mask 0 pass at once takes that pass's stamp | a pass end waits for its stamp, and a request that meets one in flight is issued again |
+| core_reset_drop | the sample offered at the fall of core_rst_n is neither taken nor counted | the reset state is sampled with the sample and carried with it; one flop takes the drop decision |
+| rx_reset_core_clock_stopped | 8 stale FIFO words are read after an rx reset through which core_clk is stopped | the read side resets again on a new write-side epoch |
+
+core_reset_release_edge checks the first sample after a core reset (the
+fifth rx_clk edge, as in 3.0). The sign-off bench is unchanged. The die
+keeps release 3.0's outline at a starting utilization of 56.1% (56% would
+have taken a 395th row and broken the area goal). Figures are from the
+release run of cdcd641 (sign-off's parasitics, slow corner unless named).
+
+| Target | Limit | 3.1 at 115.2 MHz | 3.1 at 122.88 MHz | 3.0 at 115.2 / 122.88 MHz | Source |
+| --- | --- | --- | --- | --- | --- |
+| Setup in func, slow / typ / fast | >= 0 | +0.678 / +3.795 / +5.459 ns | +0.152 / +3.269 / +4.933 ns | +0.689 / +3.746 / +5.425; +0.163 / +3.220 / +4.899 ns | sign-off slack |
+| Setup in shift, slow / typ / fast | >= 0 | +6.369 / +7.058 / +7.447 ns | the same | +7.025 / +7.420 / +7.641 ns | sign-off slack |
+| Hold in func, slow / typ / fast | >= 0 | +0.232 / +0.139 / +0.057 ns | the same | +0.215 / +0.130 / +0.056 ns | sign-off slack |
+| Hold in shift, slow / typ / fast | >= 0 | +0.232 / +0.139 / +0.057 ns | the same | +0.215 / +0.129 / +0.050 ns | sign-off slack |
+| Power on the workload, typical corner | <= 31.46 mW (goal at 115.2 MHz) | 15.74 mW | 16.45 mW | 15.43 / 16.12 mW | sign-off power |
+| Slew, capacitance, fanout | Liberty and SDC | no pin over | no pin over | no pin over | sign-off electrical |
+| Clock skew, sign-off's figure | <= 0.6 ns | 0.600 ns | the same | within the limit | sign-off clocks |
+| Die area (goal) | <= 2,810,000 um2 | 1857.12 x 1512.00 um, 2,807,965 um2 | the same | the same | sign-off goals |
+| Static IR drop, worst rail | <= 3% | 0.122% | 0.130% | 0.139% / 0.147% | sign-off ir |
+| DRC, LVS | 0 | 0, LVS PASS | the same | the same | sign-off drc, lvs |
+| Detect pass, `detect_cycles - 650000 / lanes` | <= 7,500 | 5,483 (222,150 cycles) | 5,483 | 5,483 | sign-off bench |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 98.4% lines, 97.6% branches; 27 of 30, 18 of 20 | the same RTL | 98.4%, 97.7%; 27 of 30, 18 of 20 | sign-off coverage, mutants |
+| Instances | about 33,000 (estimate) | 39,498 logic cells at synthesis, buffers and ties aside; 56,687 placed; cell area 987,456 um2 | the same | 39,209; 56,068; 979,457 um2 | sign-off size, final report |
+
+The project's own checks on the same build: the reset bench passes all 14
+runs on the synthesized and on the final netlist, the scan flush, the
+four-state reset check, the outline and the hold report (hold-buffer share
+1.62%) pass, and the clock report and the views check fail (see Open). At
+the slow corner the core_clk and pkt_clk crossing flops differ by 0.389 and
+0.372 ns (limit 0.6), and the domains' mean insertion delays lie within
+0.117 ns (limit 0.2).
+
+Power rises 2% at both grades against 3.0 (clock tree 7.05 and 7.44 mW,
+registers 5.59 and 5.82 mW): the mends add about 40 flops, and this
+layout's clock tree and repairs differ from 3.0's. Shift-mode setup is
+0.66 ns lower than in 3.0 at the slow corner, far from its limit.
 
 ## Release 3.0
 
@@ -147,26 +200,26 @@ runs/release_1_2.rst.
 
 ## Open
 
-No sign-off check fails on release 3.0 at either grade. Two of the
-project's own checks fail on it, and these are open or weak:
+No sign-off check fails on release 3.1 at either grade. Two of the
+project's own checks fail on it, and the first is a miss of the
+requirements' clock tree targets, so release 3.1 is not closed:
 
-- The clock trees keep the limits but miss the plan's budgets, which lie
-  0.1 ns inside them (`make clock-report`): rx_clk's insertion delay is
-  2.638 ns in func and 2.653 ns in shift mode at the slow corner (budget 2.6
-  ns), and core_clk's skew 0.503 ns (budget 0.5 ns). rx_clk is matched to
-  the core_clk mean plus 0.05 ns and spreads 0.37 ns, so its latest sink
-  ends 0.2 ns above its mean. Matching rx_clk's mean below core_clk's, which
-  the 0.2 ns match limit allows, would take it inside the budget; that flow
-  change is not made in 3.0. Release 2.0 kept the limits by 26 and 21 ps,
-  release 3.0 by 47 and 97 ps.
-- The functional timing models' pkt_out_data clock-to-output lies 2.7%
-  (fast) to 3.6% (slow) below the database timed alone, against the 2%
-  tolerance of `make check-views` (pkt_out_data[3], cell_rise; release 2.0
-  was at -1.9%). The cause was not traced. Sign-off's comparison of the
-  committed views with the built ones passes.
-- At 122.88 MHz the worst setup paths are the accumulator fetch's own
-  select (step[8] to prefetch_value[0], +0.163 ns), the loop engine's
-  magnitude (+0.182 ns) and the SRAM read (+0.230 ns).
+- core_clk's latest sink, u_correlator.lane_sample[13], has an insertion
+  delay of 2.719 ns in func and 2.736 ns in shift mode at the slow corner,
+  over the requirements' 2.7 ns, and the flops of core_clk spread 0.600 ns,
+  at the 0.6 ns skew limit (`make clock-report`; sign-off's clocks check,
+  which measures differently, passes). Release 3.0 had core_clk at 2.568 ns
+  and 0.503 ns. In 3.1 the flops' spread sits at the limit and the latest
+  sink lies 0.26 ns above the func mean of 2.456 ns.
+  rx_clk (2.542 ns), pkt_clk and ts_clk keep the limits and the plan's
+  budgets. Mending it needs a rerun from the clock tree stage with a lower
+  core_clk target, which was not made in this session.
+- The functional timing models' pkt_out_data clock-to-output lies 2.2%
+  (typical) and 2.4% (slow) below the database timed alone, against the 2%
+  tolerance of `make check-views` (pkt_out_data[29], cell_rise; release 3.0
+  was at -3.6%). The cause was not traced; the views are written one corner
+  a session. Sign-off's comparison of the committed views with the built
+  ones passes.
 - The detect pass's worst case, with accumulator stalls and the opening
   time stamp, is not derived in the plan; the bench's 222,150 cycles hold at
   both grades (design review S7). No synchronizer MTBF is computed at
@@ -177,28 +230,36 @@ project's own checks fail on it, and these are open or weak:
   caught). Three drop a reset: u_correlator.beam_3, the acknowledge
   synchronizer's first stage and u_rotator.rotated_valid, which reload
   before any use, so the top-level bench cannot see them. The reset state
-  bench (`make reset-state`, in CI) checks that each of the 378 registers
+  bench (`make reset-state`, in CI) checks that each of the 394 registers
   that the RTL resets is known with its reset asserted and the clocks
   stopped, and after the release, and fails on each of the three
   (`make reset-state-bad`). The fourth, u_correlator.lag_base[4] inverted
   in the preload branch, has no test that kills it: tests/gating kills the
   bit inverted at the flop output but not the mutant as drawn. The fifth,
-  new in the 3.0 draw, holds the time stamp's holding register loading on
-  every ts_clk edge instead of only at a request (rtl/ssb_timestamp.sv,
-  'request_ts != acknowledge' stuck at 1). The core side copies the register
-  within a few core_clk cycles of the synchronized acknowledgement, long
-  before the next ts_clk edge 100 ns later, so neither the top-level bench
-  nor the time stamp unit bench (tests/timestamp, which passes the mutant
-  with 116 checks) sees a difference. A clock inverted at one input queue
-  entry's gate also survives the gating bench, since only timing shows a
-  half-cycle capture.
+  new in the 3.1 draw, holds the pass end's wait for its stamp open
+  (rtl/ssb_measure.sv, '!stamp_owed' stuck at 1): the renewed handshake
+  still gives the next pass its own stamp, so the sign-off bench, which
+  stays as it is, sees no difference. The reset bench's detect_mask_zero
+  kills it (pass end 225.68 ns after the header against 459.70 ns at the
+  earliest), but sign-off's mutant run does not run that bench. A clock
+  inverted at one input queue entry's gate also survives the gating bench,
+  since only timing shows a half-cycle capture.
+- The reset state bench gives a synchronizer stage its source's resets as
+  well as its own, so such a stage is judged only in the case of all
+  resets, where the source is known.
 - Two time stamp cases outside the integration conditions fail on releases
-  1.1 to 3.0 (`make known-misses`): a request four core_clk cycles after a 2
+  1.1 to 3.1 (`make known-misses`): a request four core_clk cycles after a 2
   ns core reset, and a request after a core reset through which ts_clk was
   stopped, both get the stamp of the request before the reset. The
   integration notes rule both out.
-- Hold margin at the fast corner is 0.050 ns in shift mode, at the 0.05 ns
+- Hold margin at the fast corner is 0.057 ns, just above the 0.05 ns
   target of the post-route ECO's hold repair.
+- Sign-off's clock skew figure is 0.600 ns against its 0.6 ns limit, which
+  it passes with no margin.
+- The release run of 3.1 was made in the build folder of its commit, whose
+  stages were all built from that commit's files; no clean clone of
+  cdcd641 was rebuilt this time. Earlier releases rebuilt from a clean
+  clone gave figures equal to their development builds.
 - The reset values of release 1.2 rest on the reference model's figures at
   the reset period of 20 ms; the RTL was simulated at the workload's period
   only.
@@ -225,16 +286,18 @@ CI runs `.ci/run`, which calls `make ci`, in a clean clone with an empty HOME.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model check, time stamp unit bench, clock gating bench (tests/gating), reset state bench and its bad cases, `signoff run --only lock,design,bench,mutants,coverage` at 115.2 MHz and `--only lock,design,bench` at 122.88 MHz, the flow through global placement at 122.88 MHz with its checks, the register check's bad case, the listed misses, `signoff run --early` at both grades, the floorplan check on a bad layout, and the project's own checks on their bad cases, except the views check, whose bad case needs the final views |
+| `make ci` | the test command: model check, time stamp unit bench, clock gating bench (tests/gating), reset state bench and its bad cases, the reset bench on the RTL, `signoff run --only lock,design,bench,mutants,coverage` at 115.2 MHz and `--only lock,design,bench` at 122.88 MHz, the flow through global placement at 122.88 MHz with its checks, the reset bench on the synthesized netlist, the register check's bad case, the listed misses, `signoff run --early` at both grades, the floorplan check on a bad layout, and the project's own checks on their bad cases, except the views check, whose bad case needs the final views |
 | `make place` | synthesis, floorplan, global placement and placement repair |
 | `make flow` | the flow to GDS: after detailed routing, extraction as sign-off takes it and three ECO rounds (`make eco`) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off at both speed grades (signoff/sextans_ssb.toml at 115.2 MHz and signoff/sextans_ssb_122m88.toml at 122.88 MHz, side by side), the project's own checks and the bad cases of the views and register checks (hours, outside CI); `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, one grade after the other |
+| `make release-3-0` | release 3.0 from commit 615c695 in a worktree under build/, and its own `make signoff --release` at both grades (about 1.5 h on 8 threads) |
 | `make release-2-0` | release 2.0 from commit b15261d in a worktree under build/, and its own `make signoff --release` at 115.2 MHz (about 1.5 h on 8 threads) |
 | `make release-1-2` | release 1.2 from commit abfaa32 in a worktree under build/, and its own `make signoff --release` (about 2 h on 8 threads) |
 | `make views` | the hand-off views of the final database in build/views (doc/integration.rst); `make views-update` copies the LEF and Liberty files into views/ |
 | `make check-views` | pins of the LEF, the Liberty models and the netlist against each other, and each model's clock-to-output against its corner timed alone; `make check-views-bad` must see it fail on a dropped pin and a model written with two corners loaded |
 | `make power-breakdown` | release 1.2's sign-off power by unit and kind, from the outputs of `make release-1-2` (`make power-breakdown-windows` adds the split between the accumulation stretch and the detect pass) |
 | `make reset-state` | the reset state bench (Icarus, four-state): each register of tests/reset_state/registers.txt is known with its reset asserted and the clocks stopped, and after the release, for all resets and each alone; `python3 scripts/reset_registers.py` renews the list from the RTL; `make reset-state-bad` must see it fail on three registers without their reset |
+| `sh tests/resets/run.sh` | the reset bench: resets asserted and released with clocks stopped, the drop count at a core reset's fall, the first sample after a core reset, and the stamp of a pass that follows a mask 0 pass at once, at LANES 3 and 6 and both grades; `--netlist FILE` runs a gate-level netlist at LANES 3 (CI: the RTL and the synthesized netlist; `make reset-bench`: the synthesized and final netlists; `make reset-bench-bad` must see it fail on a copy of the RTL with the stamp handshake of release 3.0) |
 | `sh tests/gating/run.sh` | the clock gating bench: register writes while units idle, single-beat packets and late-ready sinks, each reset alone, queue timing, a reset in mid-pass |
 | `make known-misses` | the listed misses of the time stamp unit bench: the two cases outside the integration conditions must fail, and the release 1.1 fix must pass its case |
 | `python3 scripts/reset_value_figures.py` | the model figures behind the release 1.2 reset values (11 minutes) |
@@ -251,6 +314,7 @@ A clone holds no tags, so releases are named by commit.
 | 1.2 | abfaa32 | SSS shift adjustment resets to +10 and loop gain to 3, functional ECO with ten inverters on filler sites | runs/release_1_2.rst, runs/eco_reset_values.rst |
 | 2.0 | b15261d | power-reduced revision from RTL: clock gates, rebuilt clock tree, SRAM read enable on reads only | runs/release_2_0.rst, runs/power_breakdown.rst |
 | 3.0 | 615c695 | 122.88 MHz speed grade on the same database: accumulator prefetch, lane bias load, flow closed at 8.138 ns | runs/release_3_0.rst, runs/speed_grade_timing.rst |
+| 3.1 | cdcd641 | resets of the sample FIFO and the packet link and the time stamp handshake mended, new run from RTL | runs/release_3_1.rst |
 
 Later RTL changes need a reason from a report, a review or a failing test.
 runs/runs.rst lists every run of the flow.
