@@ -124,13 +124,17 @@ that commit's files, `make signoff SIGNOFF_FLAGS=--release` passed every
 sign-off check but record at both grades: power had moved 2.05% from the
 release 3.0 figures (15.742 against 15.425 mW, 16.454 against 16.123 mW)
 and the excepted endpoints from 400 to 404, with the two new synchronizers.
-Sign-off with `--record` at each grade renewed runs/signoff.csv, and
-sign-off with `--release` then gave:
+Sign-off with `--record` at each grade renewed runs/signoff.csv (30 passed,
+record not applicable, at both grades), and sign-off with `--release` then
+gave:
 
 .. code-block:: text
 
-   (not yet run when this record was written; the record at 115.2 MHz gave
-   SIGNOFF PASS sextans_ssb: 30 passed; not applicable: frozen, levels, faults, record)
+   SIGNOFF PASS sextans_ssb: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS sextans_ssb_122m88: 31 passed; not applicable: frozen, levels, faults
+
+The two `--release` runs ran side by side at commit 959d812, which adds the
+renewed runs/signoff.csv to cdcd641 and changes no input of the build.
 
 The project's own checks on the build:
 

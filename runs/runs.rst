@@ -264,8 +264,8 @@ other files of this folder.
    * - release 3.1, 56.1% utilization, 14 threads, make signoff --release
        in the build folder of its commit (runs/release_3_1.rst)
      - cdcd641
-     - final, sign-off passes every check but record, own checks miss
-       core_clk's insertion and skew and the views tolerance
+     - final, sign-off PASS at both grades after the record (959d812), own
+       checks miss core_clk's insertion and skew and the views tolerance
      - 0.152
      - 0.000
      - 0.057

@@ -19,31 +19,30 @@ build of commit cdcd641.
 
 ## Status
 
-Release 3.1 at commit cdcd641 is release 3.0 with the resets of the sample
-FIFO and the packet link and the time stamp handshake mended, laid out again
-from RTL at both speed grades (core_clk 8.68 ns and 8.138 ns). In the build
-folder of commit cdcd641, every stage of which was built from that commit's
-files, `make signoff SIGNOFF_FLAGS=--release` gave (runs/release_3_1.rst):
+Release 3.1 is release 3.0 with the resets of the sample FIFO and the
+packet link and the time stamp handshake mended, laid out again from RTL at
+both speed grades (core_clk 8.68 ns and 8.138 ns). Its design is commit
+cdcd641; commit 959d812 adds its sign-off record. In the build folder of
+cdcd641, every stage of which was built from that commit's files, sign-off
+with the release bars at 959d812 gave (runs/release_3_1.rst):
 
 ```
-SIGNOFF FAIL sextans_ssb (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
-SIGNOFF FAIL sextans_ssb_122m88 (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+SIGNOFF PASS sextans_ssb: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF PASS sextans_ssb_122m88: 31 passed; not applicable: frozen, levels, faults
 own checks failed: clock-report check-views
 ```
 
-Every check passed but record, which failed only because power moved 2.05%
-from release 3.0's recorded figures (15.742 against 15.425 mW, 16.454
-against 16.123 mW) and the two new synchronizers add 4 excepted endpoints.
-Sign-off with `--record` renews runs/signoff.csv (at 115.2 MHz: `SIGNOFF
-PASS sextans_ssb: 30 passed; not applicable: frozen, levels, faults,
-record`); the `--release` run after it is in runs/release_3_1.rst. Release
-3.1 is not closed: the project's clock report finds core_clk's latest sink
-19 to 36 ps over the requirements' 2.7 ns insertion delay and its flops'
-spread at the 0.6 ns skew limit (see Open). Release 3.0 at 615c695 stays buildable with `make release-3-0`,
-release 2.0 at b15261d with `make release-2-0` and release 1.2 with `make
-release-1-2` (none run here). CI (`.ci/run`, empty HOME, clean clone of
-3f2978b, the RTL, tests and constraints of the release) passed 15 of 15
-steps.
+The first `make signoff SIGNOFF_FLAGS=--release` of cdcd641 failed only the
+record check (power 2.05% above release 3.0's record, 4 more excepted
+endpoints); `--record` renewed runs/signoff.csv at 959d812. Release 3.1 is
+not closed: the project's clock report finds core_clk's latest sink 19 to
+36 ps over the requirements' 2.7 ns insertion delay and its flops' spread at
+the 0.6 ns skew limit, and the views check misses its 2% tolerance (see
+Open). No clean clone was rebuilt for 3.1. Release 3.0 at 615c695 stays
+buildable with `make release-3-0`, release 2.0 at b15261d with `make
+release-2-0` and release 1.2 with `make release-1-2` (none run here). CI
+(`.ci/run`, empty HOME, clean clone of 3f2978b, the RTL, tests and
+constraints of the release) passed 15 of 15 steps.
 
 ## Release 3.1
 
@@ -314,7 +313,7 @@ A clone holds no tags, so releases are named by commit.
 | 1.2 | abfaa32 | SSS shift adjustment resets to +10 and loop gain to 3, functional ECO with ten inverters on filler sites | runs/release_1_2.rst, runs/eco_reset_values.rst |
 | 2.0 | b15261d | power-reduced revision from RTL: clock gates, rebuilt clock tree, SRAM read enable on reads only | runs/release_2_0.rst, runs/power_breakdown.rst |
 | 3.0 | 615c695 | 122.88 MHz speed grade on the same database: accumulator prefetch, lane bias load, flow closed at 8.138 ns | runs/release_3_0.rst, runs/speed_grade_timing.rst |
-| 3.1 | cdcd641 | resets of the sample FIFO and the packet link and the time stamp handshake mended, new run from RTL | runs/release_3_1.rst |
+| 3.1 | cdcd641 (record 959d812) | resets of the sample FIFO and the packet link and the time stamp handshake mended, new run from RTL | runs/release_3_1.rst |
 
 Later RTL changes need a reason from a report, a review or a failing test.
 runs/runs.rst lists every run of the flow.
