@@ -224,7 +224,8 @@ def run(args, report):
     um = lambda value: value / units
 
     # Settings of the flow
-    report.check("setting core_utilization is 0.56", float(settings["core_utilization"]) == 0.56, settings["core_utilization"])
+    # The plan, Floorplan: the outline follows from a 56.1% starting utilization.
+    report.check("setting core_utilization is 0.561", float(settings["core_utilization"]) == 0.561, settings["core_utilization"])
     report.check("setting max_aspect_ratio at most 1.6", float(settings["max_aspect_ratio"]) <= 1.6, settings["max_aspect_ratio"])
     metals = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
     report.check("setting signal layers within Metal1 to Metal5",
