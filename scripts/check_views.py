@@ -139,6 +139,7 @@ def liberty_view(path, clock, bus):
 
     ports = {}
     arcs = {}
+    capacitances = {}
     supplies = set()
     stack = []
     for line in text.splitlines():
@@ -167,6 +168,8 @@ def liberty_view(path, clock, bus):
                 ports[group["name"]] = (attributes.get("direction", "none"), 1)
             elif kind == "pg_pin" and len(stack) == 2:
                 supplies.add(group["name"])
+            if kind == "pin" and group["name"].startswith(bus + "[") and "capacitance" in attributes:
+                capacitances[group["name"]] = float(attributes["capacitance"])
             elif kind in ("cell_rise", "cell_fall") and parent and parent["kind"] == "timing" and owners:
                 timing = parent["attributes"]
                 pin_name = owners[-1]["name"]
@@ -176,7 +179,11 @@ def liberty_view(path, clock, bus):
                         raise ViewError(f"{path}: {pin_name} has a two-dimensional {kind} table")
                     index = group["tables"].get("index_1") or [0.0]
                     arcs.setdefault(pin_name, {})[kind] = (index, group["tables"]["values"])
-    return ports, arcs, supplies
+    # An output pin's own capacitance adds to the load that a timer reads from the view
+    for pin_name in arcs:
+        if pin_name not in capacitances:
+            raise ViewError(f"{path}: {pin_name} has no capacitance")
+    return ports, arcs, supplies, capacitances
 
 
 def interpolate(index, values, x):
@@ -292,8 +299,9 @@ def main():
         check_pins(report, os.path.basename(lef), lef_ports, reference)
         lef_supplies = {name for name, pin in pins.items() if pin.get("use") in ("POWER", "GROUND")}
         tables = {}
+        pin_loads = {}
         for (mode, corner), path in liberty.items():
-            ports, tables[mode, corner], supplies = liberty_view(path, *MODES[mode])
+            ports, tables[mode, corner], supplies, pin_loads[mode, corner] = liberty_view(path, *MODES[mode])
             check_pins(report, os.path.basename(path), ports, reference, supplies, lef_supplies)
     except (ViewError, OSError, ValueError) as error:
         report.check("views can be read", False, str(error))
@@ -346,7 +354,8 @@ def main():
                 if port in absent:
                     continue
                 for kind, time in times.items():
-                    value = interpolate(*arcs[port][kind], load)
+                    # A timer loads the view's output with the external load and the pin's own capacitance
+                    value = interpolate(*arcs[port][kind], load + pin_loads[mode, corner][port])
                     view_worst = max(view_worst, value)
                     timed_worst = max(timed_worst, time)
                     if abs(value / time - 1.0) > abs(deviation[0]):
