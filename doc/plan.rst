@@ -607,7 +607,15 @@ at the centres of their sinks. On the first complete release 2.0 layout every
 core_clk branch carried 0.43 to 1.1 ns of that padding, the deepest gated
 branch included, and the insertion delay reached 3.0 ns at the slow corner.
 The flow therefore rebalances the tree after it is built, at the slow corner
-on the placement estimate:
+on the placement estimate. The estimate takes clock wires at 1.8 ohm and
+0.151 fF per um (the capacitance before the corner's scaling of 1.12 at slow
+and 0.88 at fast), fitted to the 606 extracted clock nets of the first
+release 3.1 layout: their wire is 0.66 to 0.83 ohm/um on Metal4 and Metal5,
+and the via stacks add about 49 ohm at each pin. On that layout the fitted
+estimate puts the mean arrival of the 131 core_clk branches at the routed
+one (mean difference 0.00 ns, standard deviation 0.07 ns), where the Metal4
+and Metal5 layer values had read them 0.28 ns early, and by 0.15 to 0.54 ns
+branch by branch.
 
 1. Once each gate stands beside the first buffer of its branch (below), it
    removes all of the builder's padding buffers.
@@ -617,31 +625,36 @@ on the placement estimate:
    grew by 0.06 ns from the placement estimate to the routed layout, and the
    gates' by 0.05 ns with the slower edge. They become sg13g2_buf_16 (32 of
    them).
-3. It hangs each gate whose flops end after 2.10 ns from the net one level
+3. It hangs each gate whose flops end after 2.25 ns from the net one level
    higher in the tree, up to three levels, and takes off a buffer that is
-   left without a load. The sss_search store branch (2,512 flops, five
-   buffer levels below its gate) is the deepest and rises two levels.
-4. The latest branch then sets the target (about 2.07 ns). It delays the CLK
-   pin of each gate whose flops end more than 0.05 ns before the target,
-   with sg13g2_buf_2, sg13g2_dlygate4sd1_1 or sg13g2_dlygate4sd3_1 chosen so
-   as not to pass it, in up to six rounds. The ungated register tree spreads
-   wider than a gated branch (0.42 ns), so it is delayed at its root until
-   its middle lies 0.05 ns before the target.
-5. It delays by one sg13g2_buf_2 the CLK pin of each gate whose flops end a
+   left without a load.
+4. Inside each group of flops (a gate's branch, or the ungated register
+   tree), the latest leaf sets the group's goal, and each leaf net that ends
+   0.1 ns or more before it gets a delay cell at its buffer's input, or at
+   each early flop's clock pin where the net also drives other tree cells,
+   in up to three rounds against the same goal. On the first release 3.1
+   layout the ungated register tree spread 0.31 ns and set the earliest
+   core_clk sink.
+5. The latest group then sets the target. It delays the CLK pin of each gate
+   whose flops end more than 0.05 ns before the target, and the root of the
+   ungated register tree in the same way, with sg13g2_buf_2,
+   sg13g2_dlygate4sd1_1 or sg13g2_dlygate4sd3_1 chosen so as not to pass
+   it, in up to six rounds.
+6. It delays by one sg13g2_buf_2 the CLK pin of each gate whose flops end a
    path that misses setup, up to 0.15 ns past the target, in up to three
    rounds. The long paths of the block run from ungated control flops (read
    pointers, state) into gated datapath registers, so a later capture there
    is useful skew.
-6. The other domains are matched to the core_clk mean with delay cells
-   behind their clock muxes, plus 0.05 ns: the routed core_clk tree reads
-   later against its estimate (0.17 ns on its mean in a trial layout) than
-   the compact trees of pkt_clk and ts_clk (0.01 ns) and rx_clk (0.08 ns),
-   and the domains' means must agree within 0.2 ns in shift mode.
-7. Each SRAM clock pin hangs from the level of the register tree whose lead
+7. The other domains are matched to the slowest domain's mean with delay
+   cells behind their clock muxes, since the domains' means must agree
+   within 0.2 ns in shift mode. With the fitted wires no domain gets an
+   allowance for routing.
+8. Each SRAM clock pin hangs from the level of the register tree whose lead
    on the flops' mean comes closest to 0.2 ns.
 
-Routing added 0.12 to 0.30 ns to the branches of a trial layout, so the
-target on the placement estimate leaves that much below the 2.7 ns limit.
+The goal of step 3 leaves, below the 2.6 ns budget, 0.15 ns for the
+branches of step 6 and about 0.2 ns for the estimate's error on a single
+branch (up to +0.24 ns on the first release 3.1 layout).
 The delay cells sit above the gates, where they toggle on every edge, at
 about 3 uW each.
 

@@ -29,11 +29,14 @@ proc read_timing_libraries {} {
   }
 }
 
-# Route clocks on the two upper signal layers, and estimate them as such, since the platform's clock wire is as resistive as Metal2
+# Route clocks on the two upper signal layers, and estimate their wires with the values fitted to extracted clock nets
 proc read_parasitic_settings {} {
-  global platform_dir min_routing_layer max_routing_layer min_clock_routing_layer clock_rc_layers layer_adjustments
+  global platform_dir min_routing_layer max_routing_layer min_clock_routing_layer layer_adjustments
+  global clock_wire_resistance clock_wire_capacitance
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layers $clock_rc_layers
+  dict for {corner capacitance} $clock_wire_capacitance {
+    set_wire_rc -clock -corner $corner -resistance $clock_wire_resistance -capacitance $capacitance
+  }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

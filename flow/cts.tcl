@@ -164,13 +164,19 @@ proc arrival_range {clock iterms} {
 }
 
 # The clock pin at the top of a domain's ungated register tree: climb from one of its flops through the tree's
-# buffers to the first one that another kind of cell drives (the trunk buffer or a delay cell)
+# buffers and leaf delay cells to the first buffer that another kind of cell drives (the trunk buffer or a delay cell)
 proc register_tree_root {iterm} {
   set pin ""
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+    if {$driver eq "NULL"} break
+    # Delay cells that balance the leaves are part of the tree
+    if {[string match leaf_delay_* [[$driver getInst] getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+      continue
+    }
+    if {![string match clkbuf_* [[$driver getInst] getName]]} break
     set pin [[$driver getInst] findITerm A]
     set net [$pin getNet]
   }
@@ -250,9 +256,11 @@ estimate_parasitics -placement
 puts "cts: $upsized buffers that drive clock gates upsized to $cts_root_buffer"
 
 # Hang the deepest gated branches from higher in the tree, up to three levels while they end past the goal, so
-# that they set a lower target for the rest. The goal is the slow-corner arrival on the placement estimate; routing
-# added 0.12 to 0.28 ns to the branches of the first release 2.0 layout, against the insertion limit of 2.7 ns.
-set gate_branch_goal 2.10
+# that they set a lower target for the rest. The goal is the slow-corner arrival on the placement estimate, whose
+# clock wires are fitted to extracted ones. Against the insertion budget of 2.6 ns it leaves 0.15 ns for the branches
+# that capture later for setup and 0.2 ns for the estimate's error on one branch (up to +0.24 ns on the release 3.1
+# layout).
+set gate_branch_goal 2.25
 foreach clock $functional_clocks {
   set groups [flop_groups $clock]
   set raised 0
@@ -268,11 +276,60 @@ foreach clock $functional_clocks {
   puts "cts: $clock raised clock gates by $raised tree levels in all"
 }
 
-# The middle of the ungated register tree lies this far before the target
-set tree_centre_offset 0.05
+# Balance the leaves inside each group before the groups are matched. The ungated register tree spans the die, and
+# on the release 3.1 layout its flops spread over 0.31 ns (2.119 to 2.432 ns at slow), which set the earliest sink of
+# core_clk; the deeper gated branches spread by up to 0.20 ns inside. The latest leaf of a group sets its goal, and
+# each leaf net that ends a padding step or more before it gets a delay cell at its buffer's input, or, where the net
+# also drives other tree cells, at each early flop's clock pin. The goal stays fixed, so that a delay cell that ends
+# a little past it does not raise the others.
+proc balance_leaves {clock name iterms} {
+  global padding_step
+  set goal [lindex [arrival_range $clock $iterms] 1]
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    set nets [dict create]
+    foreach iterm $iterms {
+      dict lappend nets [[$iterm getNet] getName] $iterm
+    }
+    if {[dict size $nets] < 2} break
+    set inserted 0
+    dict for {net pins} $nets {
+      set want [expr {$goal - [lindex [arrival_range $clock $pins] 1]}]
+      if {$want < $padding_step} continue
+      set db_net [[ord::get_db_block] findNet $net]
+      set driver [$db_net getFirstOutput]
+      set loads [lmap load [$db_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]] && [llength $loads] == [llength $pins]} {
+        delay_clock_pin [[$driver getInst] getName]/A $want leaf_delay_${clock}_[incr ::leaf_delays]
+        incr inserted
+      } else {
+        foreach iterm $pins {
+          set pin_want [expr {$goal - [lindex [arrival_range $clock [list $iterm]] 1]}]
+          if {$pin_want < $padding_step} continue
+          delay_clock_pin [[$iterm getInst] getName]/CLK $pin_want leaf_delay_${clock}_[incr ::leaf_delays]
+          incr inserted
+        }
+      }
+    }
+    if {$inserted == 0} break
+    estimate_parasitics -placement
+    incr added $inserted
+  }
+  return $added
+}
+set leaf_delays 0
+
 foreach clock $functional_clocks {
   set groups [flop_groups $clock]
+  set balanced 0
+  dict for {name iterms} $groups {
+    incr balanced [balance_leaves $clock $name $iterms]
+  }
+  puts "cts: $clock added $balanced delay cells to balance leaves inside their groups"
   if {[dict size $groups] < 2} continue
+
+  # The latest group sets the target, and each earlier group gets delay cells at its gate's clock pin (or at the top
+  # of the ungated register tree) up to it
   set latest [dict create]
   dict for {name iterms} $groups {
     dict set latest $name [lindex [arrival_range $clock $iterms] 1]
@@ -282,10 +339,7 @@ foreach clock $functional_clocks {
   for {set round 0} {$round < 6} {incr round} {
     set inserted 0
     dict for {name iterms} $groups {
-      lassign [arrival_range $clock $iterms] earliest last
-      # The ungated tree spreads wider than a gated branch (0.42 ns on the placement estimate), so centre it a little
-      # below the target rather than end it there
-      set want [expr {$name eq "tree" ? $target - $tree_centre_offset - ($earliest + $last) / 2.0 : $target - $last}]
+      set want [expr {$target - [lindex [arrival_range $clock $iterms] 1]}]
       if {$want < $padding_step / 2.0} continue
       set pin [expr {$name eq "tree" ? [register_tree_root [lindex $iterms 0]] : "$name/CLK"}]
       delay_clock_pin $pin $want gate_delay_${clock}_[expr {$delayed + $inserted}]
@@ -327,11 +381,8 @@ foreach clock $functional_clocks {
 }
 
 # Match the domains' insertion delays to the slowest, with delay cells behind the shorter domains' muxes, finer as
-# they close in. The routed core_clk tree reads later against its placement estimate than the compact trees of the
-# other domains: on the first rebalanced layout its mean rose by 0.17 ns from the tree to detailed routing, against
-# 0.01 ns for pkt_clk and ts_clk and 0.08 ns for rx_clk. The other domains are matched to the slowest mean plus an
-# allowance for that.
-set routed_core_allowance 0.05
+# they close in. With clock wires estimated at their extracted values, no domain gets an allowance for routing.
+set routed_core_allowance 0.0
 set latest 0.0
 foreach clock $functional_clocks {
   dict set latency $clock [mean_clock_arrival $clock slow]

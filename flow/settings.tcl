@@ -91,7 +91,14 @@ set recover_power_percent 100
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set min_clock_routing_layer Metal4
-set clock_rc_layers {Metal4 Metal5}
+# Clock wires in the placement estimate, per um at each corner (kohm, pF). Fitted to the extracted clock nets of the
+# release 3.1 layout (signoff's slow and fast extraction, 606 nets, 66,303 um): their capacitance is 0.151 fF/um before
+# the corner's scaling of 1.12 (slow) and 0.88 (fast), and a resistance of 1.8 ohm/um, which counts the via stacks at
+# each pin (about 49 ohm a pin against 0.66 to 0.83 ohm/um of Metal4 and Metal5 wire), puts the estimate's mean
+# branch arrival at the routed one (routed minus estimate over 131 core_clk branches: mean 0.00 ns, standard deviation
+# 0.07 ns; with the Metal4 and Metal5 layer values, +0.28 ns and 0.09 ns).
+set clock_wire_resistance 1.8e-3
+set clock_wire_capacitance {slow 1.69e-4 fast 1.33e-4}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set route_end_iteration 64

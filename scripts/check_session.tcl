@@ -33,6 +33,7 @@ proc open_design {corner database} {
   }
   lassign [dict get $corner_libraries $corner] stdcell_lib sram_lib
   define_corners $corner
+  set ::check_corner $corner
   read_liberty -corner $corner [required_file $platform_dir/lib/$stdcell_lib]
   foreach master $sram_masters {
     read_liberty -corner $corner [required_file $sram_dir/lib/${master}_$sram_lib]
@@ -75,8 +76,12 @@ proc routed_nets {} {
 
 # Parasitics: a given SPEF, else extraction from the routed wires, else the placement estimate
 proc load_parasitics {spef extracted} {
-  global platform_dir
+  global platform_dir clock_wire_capacitance check_corner
+  # The flow's clock wire values, for the one corner loaded here
+  set flow_values $clock_wire_capacitance
+  set clock_wire_capacitance [dict filter $flow_values key $check_corner]
   read_parasitic_settings
+  set clock_wire_capacitance $flow_values
   if {$spef ne ""} {
     read_spef [required_file $spef]
     return "SPEF $spef"
@@ -89,6 +94,9 @@ proc load_parasitics {spef extracted} {
     write_spef $extracted
     read_spef $extracted
     return "extracted from $routed routed nets into $extracted"
+  }
+  if {![dict exists $clock_wire_capacitance $check_corner]} {
+    error "the flow's settings give no clock wire capacitance at corner $check_corner for the placement estimate"
   }
   estimate_parasitics -placement
   return "placement estimate, the database has no routing"
