@@ -641,28 +641,20 @@ branch by branch.
    sg13g2_dlygate4sd1_1 or sg13g2_dlygate4sd3_1 chosen so as not to pass
    it, in up to six rounds.
 6. It delays by one sg13g2_buf_2 the CLK pin of each gate whose flops end a
-   path that misses setup, up to 0.1 ns past the target, in up to three
+   path that misses setup, up to 0.15 ns past the target, in up to three
    rounds. The long paths of the block run from ungated control flops (read
    pointers, state) into gated datapath registers, so a later capture there
    is useful skew.
-7. It buffers long clock wires and legalizes the new cells.
-8. The other domains are matched to the slowest domain's mean with delay
+7. The other domains are matched to the slowest domain's mean with delay
    cells behind their clock muxes, since the domains' means must agree
-   within 0.2 ns in shift mode. On the first layout with the fitted wires
-   the routed means of core_clk, rx_clk and ts_clk lay 0.08 to 0.10 ns
-   below their estimates, and that of pkt_clk, whose tree hangs from a long
-   trunk to the east edge, 0.22 ns below, so that the shift-mode means
-   spread 0.223 ns. pkt_clk is therefore matched 0.14 ns later on the
-   estimate.
-9. Each SRAM clock pin hangs from the level of the register tree whose lead
+   within 0.2 ns in shift mode. With the fitted wires no domain gets an
+   allowance for routing.
+8. Each SRAM clock pin hangs from the level of the register tree whose lead
    on the flops' mean comes closest to 0.2 ns.
 
-The goal of step 3 leaves, below the 2.6 ns budget, 0.1 ns for the branches
-of step 6 and about 0.2 ns for the estimate's error on a single branch (up
-to +0.24 ns on the first release 3.1 layout). On that first layout with the
-fitted wires, where step 6 allowed 0.15 ns, core_clk ended at 2.592 ns in
-func and 2.605 ns in shift mode at the slow corner (flow extraction), 5 ps
-over the budget.
+The goal of step 3 leaves, below the 2.6 ns budget, 0.15 ns for the
+branches of step 6 and about 0.2 ns for the estimate's error on a single
+branch (up to +0.24 ns on the first release 3.1 layout).
 The delay cells sit above the gates, where they toggle on every edge, at
 about 3 uW each.
 

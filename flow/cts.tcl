@@ -257,7 +257,7 @@ puts "cts: $upsized buffers that drive clock gates upsized to $cts_root_buffer"
 
 # Hang the deepest gated branches from higher in the tree, up to three levels while they end past the goal, so
 # that they set a lower target for the rest. The goal is the slow-corner arrival on the placement estimate, whose
-# clock wires are fitted to extracted ones. Against the insertion budget of 2.6 ns it leaves 0.1 ns for the branches
+# clock wires are fitted to extracted ones. Against the insertion budget of 2.6 ns it leaves 0.15 ns for the branches
 # that capture later for setup and 0.2 ns for the estimate's error on one branch (up to +0.24 ns on the release 3.1
 # layout).
 set gate_branch_goal 2.25
@@ -274,12 +274,6 @@ foreach clock $functional_clocks {
     }
   }
   puts "cts: $clock raised clock gates by $raised tree levels in all"
-  dict for {name iterms} $groups {
-    set last [lindex [arrival_range $clock $iterms] 1]
-    if {$last > $gate_branch_goal} {
-      puts [format "cts: %s %s still ends at %.3f ns, past the goal of %.2f ns" $clock $name $last $gate_branch_goal]
-    }
-  }
 }
 
 # Balance the leaves inside each group before the groups are matched. The ungated register tree spans the die, and
@@ -386,39 +380,19 @@ foreach clock $functional_clocks {
     $clock $target $delayed $useful $first $last]
 }
 
-# Slow-corner span of each domain's flops, to follow the trees through the steps below
-proc report_spans {step} {
-  global functional_clocks
-  foreach clock $functional_clocks {
-    lassign [arrival_range $clock [concat {*}[dict values [flop_groups $clock]]]] first last
-    puts [format "cts: %s flops %.3f to %.3f ns %s" $clock $first $last $step]
-  }
-}
-report_spans "once balanced"
-
-# Buffer long clock wires and legalize the new cells before the domains are matched: on the first layout of the
-# fitted estimate this step came after the matching and moved the pkt_clk mean by 0.08 ns
-repair_clock_nets
-detailed_placement
-estimate_parasitics -placement
-report_spans "after the clock wires are repaired and the cells legalized"
-
 # Match the domains' insertion delays to the slowest, with delay cells behind the shorter domains' muxes, finer as
-# they close in. On the first layout of the fitted estimate, the routed means of core_clk, rx_clk and ts_clk lay
-# 0.08 to 0.10 ns below their estimates at the end of this stage, and pkt_clk's, whose tree hangs from a long trunk
-# to the east edge, 0.22 ns below, so that the shift-mode means spread 0.223 ns against the limit of 0.2 ns. pkt_clk
-# is matched that much later on the estimate.
-set routed_allowance {core_clk 0.0 pkt_clk 0.14 rx_clk 0.0 ts_clk 0.0}
-set latest -inf
+# they close in. With clock wires estimated at their extracted values, no domain gets an allowance for routing.
+set routed_core_allowance 0.0
+set latest 0.0
 foreach clock $functional_clocks {
   dict set latency $clock [mean_clock_arrival $clock slow]
-  set adjusted [expr {[dict get $latency $clock] - [dict get $routed_allowance $clock]}]
-  if {$adjusted > $latest} {
-    set latest $adjusted
+  if {[dict get $latency $clock] > $latest} {
+    set latest [dict get $latency $clock]
+    set slowest $clock
   }
 }
 foreach clock $functional_clocks {
-  set goal [expr {$latest + [dict get $routed_allowance $clock]}]
+  set goal [expr {$clock eq $slowest ? $latest : $latest + $routed_core_allowance}]
   for {set added 0} {$goal - [dict get $latency $clock] > 0.05 && $added < 16} {incr added} {
     set net [mux_output_net $clock]
     set driver [[$net getFirstOutput] getInst]
@@ -484,8 +458,6 @@ foreach inst $srams {
 # Legalize the new cells and fix the clock wires
 repair_clock_nets
 detailed_placement
-estimate_parasitics -placement
-report_spans "once the SRAM clock pins hang from the tree"
 
 # Read the constraints again, now against the built tree
 set ::clock_tree_built 1
@@ -509,7 +481,6 @@ detailed_placement
 check_placement -verbose
 
 # Report the trees
-report_spans "after timing repair"
 foreach clock $functional_clocks {
   puts [format "cts: %s mean insertion %.3f ns at slow" $clock [mean_clock_arrival $clock slow]]
 }

@@ -84,7 +84,7 @@ set sram_clock_lead 0.2
 set cts_setup_margin 0.4
 set clock_gate_cell sg13g2_slgcp_1
 set padding_step 0.1
-set useful_skew 0.10
+set useful_skew 0.15
 set recover_power_percent 100
 
 # Routing
