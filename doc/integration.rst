@@ -6,6 +6,20 @@ five clock inputs and four reset inputs. This page lists what the chip
 around it must provide, and what the receiver of its packets must do with
 them. Ports, packets and registers are in the interface document.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1's RTL, constraints and outline with the clock
+trees built again. Its ports, registers, speed grades, modes, function and
+cycle counts are release 3.1's. For the chip it differs in these ways:
+
+- The clock insertion delays below are the release 3.2 figures. core_clk's
+  latest sink is 2.592 ns in functional mode at the slow corner, within the
+  specification's 2.7 ns (release 3.1: 2.719 ns), and pkt_clk now reaches
+  its flops about 0.2 ns earlier than core_clk on the mean.
+- The timing models, abstract, netlist and SPEF are new. The die is
+  unchanged.
+
 Release 3.1
 -----------
 
@@ -234,28 +248,29 @@ Each clock port feeds a port buffer, the domain's clock mux and the domain's
 own tree. Balance the chip's clock tree to the insertion delays below, from
 the port to the sinks, in functional mode on the final layout with sign-off's
 extraction. The core_clk figures include the nine SRAM clock pins, which are
-clocked 0.23 to 0.31 ns ahead of the flops' mean at the slow corner.
+clocked 0.08 to 0.21 ns ahead of the flops' mean at the slow corner.
 
 ========== ======================== ======================== ========================
 Clock      Slow (min / mean / max)  Typical                  Fast
 ========== ======================== ======================== ========================
-core_clk   2.119 / 2.456 / 2.719 ns 1.372 / 1.599 / 1.823 ns 0.948 / 1.107 / 1.294 ns
-pkt_clk    2.315 / 2.331 / 2.357 ns 1.472 / 1.495 / 1.503 ns 1.003 / 1.021 / 1.029 ns
-rx_clk     2.211 / 2.387 / 2.520 ns 1.413 / 1.535 / 1.627 ns 0.965 / 1.055 / 1.121 ns
-ts_clk     2.316 / 2.337 / 2.364 ns 1.487 / 1.505 / 1.521 ns 1.022 / 1.037 / 1.052 ns
+core_clk   2.139 / 2.346 / 2.592 ns 1.384 / 1.521 / 1.686 ns 0.954 / 1.048 / 1.166 ns
+pkt_clk    2.109 / 2.141 / 2.149 ns 1.347 / 1.380 / 1.388 ns 0.920 / 0.945 / 0.952 ns
+rx_clk     2.302 / 2.359 / 2.468 ns 1.490 / 1.519 / 1.569 ns 1.028 / 1.048 / 1.067 ns
+ts_clk     2.313 / 2.329 / 2.350 ns 1.486 / 1.498 / 1.510 ns 1.019 / 1.029 / 1.040 ns
 ========== ======================== ======================== ========================
 
-The core_clk maximum is 19 ps over the 2.7 ns that the specification
-allows, and 2.736 ns in shift mode at the slow corner. Every other maximum is
-within it. pkt_clk must reach its pin between 0 and 0.35 ns after core_clk.
-The two trees are built so that their skew at the crossing flops, with that
-offset at its worst, stays within 0.6 ns (0.389 ns from core_clk to pkt_clk
-and 0.372 ns back at the slow corner). In shift mode scan_clk drives all
-four trees through the clock muxes, and the four domains' mean insertion
-delays are matched within 0.117 ns at the slow corner, 0.102 ns at typical
-and 0.084 ns at fast. The figures come from the view reports (``make
-views``) of the build of commit cdcd641. The make target clock-report gives
-them for every corner and mode.
+Every maximum is within the 2.7 ns that the specification allows; core_clk
+reaches 2.605 ns in shift mode at the slow corner. pkt_clk must reach its
+pin between 0 and 0.35 ns after core_clk. The two trees are built so that
+their skew at the crossing flops, with that offset at its worst, stays
+within 0.6 ns (0.309 ns from core_clk to pkt_clk and 0.330 ns back at the
+slow corner). In shift mode scan_clk drives all four trees through the
+clock muxes, and the four domains' mean insertion delays lie within 0.223
+ns of each other at the slow corner (pkt_clk the earliest), 0.145 ns at
+typical and 0.105 ns at fast. The figures come from the view reports
+(``make views``) of the build of commit 41e1795, whose files the release
+commit 42c9f79 builds unchanged. The make target clock-report gives them
+for every corner and mode.
 
 Supplies and IR drop
 --------------------

@@ -967,31 +967,30 @@ insertion delay to 2.6 ns and its skew, SRAM clock pins included, to 0.5 ns,
 limits and these budgets on the final database.
 
 Insertion delay. The rebalancing steps set the core_clk target at the
-latest gated branch on the placement estimate (2.09 ns at the slow corner
-for the 3.0 netlist, after the deepest gates, the sss_search store branch
-among them, hang two levels higher), and step 5 lets a gated branch end up
-to 0.15 ns past it. Routing and sign-off's extraction then add about 0.35
-ns to the core_clk tree (its latest flop went from 2.20 ns on the estimate
-to 2.55 ns on the 3.0 layout), so the core_clk tree ends at about 2.6 ns.
-The other domains are matched at their means to the core_clk mean plus 0.05
-ns, in delay-cell steps of up to 0.03 ns. rx_clk's own tree spreads about
-0.37 ns, with its latest sink 0.2 ns above its mean, so it ends at about
-2.37 + 0.05 + 0.03 + 0.2 = 2.65 ns in shift mode, past the budget. Meeting
-it takes rx_clk's mean matched below the core_clk mean, which the 0.2 ns
-match limit allows.
+latest group on the fitted placement estimate after the deepest gates hang
+higher (2.342 ns at the slow corner for the 3.1 netlist), and step 6 lets a
+gated branch end up to 0.15 ns past it. Legalizing the delay cells and the
+timing repair that follow widen the span on the estimate (to 2.287 to 2.601
+ns in release 3.2's tree), and routing then moves single branches by up to
+about 0.2 ns either way. The other domains are matched at their means to
+the slowest mean. On the release 3.2 layout, at the slow corner on
+sign-off's parasitics, core_clk ends at 2.592 ns (func) and 2.605 ns
+(shift), at a gated branch that step 6 delays, 5 ps over the budget in
+shift mode and within the 2.7 ns limit. pkt_clk's routed mean lies 0.22 ns
+below its estimate, against 0.08 to 0.10 ns for the other domains, so the
+shift-mode means spread 0.223 ns at the slow corner, over the plan's 0.2 ns
+(0.145 ns at typical and 0.105 ns at fast).
 
-Skew. The core_clk sinks run from the early end of the ungated register
-tree, which is centred 0.05 ns below the target and spreads 0.24 ns on the
-estimate, to a gated branch that step 5 delays, so 0.17 + 0.15 = 0.32 ns on
-the estimate. The SRAM clock pins lead the flops' mean by 0.2 ns and lie
-inside that range. Routing widened the spread to 0.50 ns on the 3.0 layout,
-at the edge of the budget.
+Skew. The core_clk sinks run from the SRAM clock pins, which lead the
+flops' mean by about 0.2 ns, to a gated branch that step 6 delays. With the
+leaves of each group balanced, the ungated register tree no longer sets the
+earliest flop. On the release 3.2 layout core_clk's sinks spread 0.453 ns
+at the slow corner (flops alone 0.379 ns), within the budget.
 
-The 3.0 layout measures, at the slow corner on sign-off's parasitics, core_clk
-insertion 2.553 ns (func) and 2.568 ns (shift), rx_clk insertion 2.638 and
-2.653 ns, and core_clk skew 0.503 ns, so it keeps the limits with 0.047 ns
-and 0.097 ns and misses both budgets (runs/release_3_0.rst). Release 2.0
-kept them with 0.026 and 0.021 ns.
+Release 3.1's layout, balanced on the Metal4 and Metal5 layer values,
+measured core_clk at 2.719 ns (func) and 2.736 ns (shift) with a skew of
+0.600 ns; release 3.0's at 2.568 ns and 0.503 ns (runs/release_3_0.rst,
+runs/release_3_1.rst).
 
 Modes and scan
 --------------

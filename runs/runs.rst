@@ -272,6 +272,50 @@ other files of this folder.
      - 0
      - 0
      - 987,456
+   * - release 3.2: clock wires estimated at fitted values, leaves
+       balanced, goal 2.25 ns; make signoff --release in the build folder
+       of its commit (runs/release_3_2.rst)
+     - 41e1795, released as 42c9f79
+     - final, sign-off PASS at both grades; own clock report: core_clk
+       2.605 ns in shift against the 2.6 ns budget, shift-mode means 0.223
+       ns apart against 0.2
+     - 0.200
+     - 0.000
+     - 0.057
+     - 0
+     - 0
+     - 987,387
+   * - gate goal 2.20 ns, setup skew 0.1 ns
+     - draft of ba111ab
+     - clock tree, stopped: more gates raised filled the nets above the
+       sss_search store branch, target 2.677 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - gate goal 2.20 ns, deepest branch raised first
+     - draft of ba111ab
+     - clock tree, stopped: 31 levels raised loaded the upper tree, target
+       about 2.39 ns against 2.342 ns at the goal of 2.25 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - setup skew 0.1 ns, pkt_clk matched 0.14 ns later, clock wires
+       buffered before matching
+     - ba111ab
+     - first ECO round, stopped: core_clk 2.647 ns func and 2.681 ns shift,
+       shift-mode means within 0.063 ns
+     - 0.105
+     - 0.000
+     - 0.033
+     - 0
+     - 0
+     - 987,358
 
 Closure by class
 ----------------

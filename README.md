@@ -12,37 +12,83 @@ ts_clk, scan_clk), two modes (func, shift) and nine SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed release 3.1 design: eight beam SRAMs in two rows,
+The picture is the routed release 3.2 design: eight beam SRAMs in two rows,
 the reference SRAM in the middle, samples and time on the west edge, packets
 on the east edge, clocks, resets and test in the south gap. It is from the
-build of commit cdcd641.
+build of commit 42c9f79.
 
 ## Status
 
-Release 3.1 is release 3.0 with the resets of the sample FIFO and the
-packet link and the time stamp handshake mended, laid out again from RTL at
-both speed grades (core_clk 8.68 ns and 8.138 ns). Its design is commit
-cdcd641; commit 959d812 adds its sign-off record. In the build folder of
-cdcd641, every stage of which was built from that commit's files, sign-off
-with the release bars at 959d812 gave (runs/release_3_1.rst):
+Release 3.2 is release 3.1's RTL, constraints and outline with the clock
+trees built again, on a placement estimate whose clock wires are fitted to
+extracted ones and with the leaves of each branch balanced. It meets the
+requirements' clock targets, which release 3.1 missed: core_clk's latest
+sink is at 2.592 ns (func) and 2.605 ns (shift) at the slow corner against
+2.7 ns, and its sinks spread 0.453 ns against 0.6 ns. Its design is commit
+42c9f79 (flow files of 41e1795 and the views of its build). In the build
+folder of 42c9f79, every stage of which was built from those files, `make
+signoff SIGNOFF_FLAGS=--release` gave (runs/release_3_2.rst):
 
 ```
 SIGNOFF PASS sextans_ssb: 31 passed; not applicable: frozen, levels, faults
 SIGNOFF PASS sextans_ssb_122m88: 31 passed; not applicable: frozen, levels, faults
-own checks failed: clock-report check-views
+own checks failed: clock-report
 ```
 
-The first `make signoff SIGNOFF_FLAGS=--release` of cdcd641 failed only the
-record check (power 2.05% above release 3.0's record, 4 more excepted
-endpoints); `--record` renewed runs/signoff.csv at 959d812. Release 3.1 is
-not closed: the project's clock report finds core_clk's latest sink 19 to
-36 ps over the requirements' 2.7 ns insertion delay and its flops' spread at
-the 0.6 ns skew limit, and the views check misses its 2% tolerance (see
-Open). No clean clone was rebuilt for 3.1. Release 3.0 at 615c695 stays
-buildable with `make release-3-0`, release 2.0 at b15261d with `make
-release-2-0` and release 1.2 with `make release-1-2` (none run here). CI
-(`.ci/run`, empty HOME, clean clone of 3f2978b, the RTL, tests and
-constraints of the release) passed 15 of 15 steps.
+Every check that the command makes passes, and the project's own checks
+pass but the clock report, which finds two of the plan's budgets missed
+inside the requirements' limits (see Open); both stand in signoff/pending.
+runs/signoff.csv keeps release 3.1's record, which 3.2's figures pass.No clean clone was rebuilt for 3.2. Release 3.1 at cdcd641 and
+release 3.0 at 615c695 (`make release-3-0`) stay in the history; release
+2.0 at b15261d and release 1.2 stay buildable with `make release-2-0` and
+`make release-1-2` (none run here). CI (`.ci/run`, empty HOME, clean clone
+of ba111ab, whose RTL, tests, constraints and flow up to placement are the
+release's) passed 15 of 15 steps.
+
+## Release 3.2
+
+Release 3.1's core_clk tree had been balanced on a placement estimate that
+took clock wires at the Metal4 and Metal5 layer values. On its routed
+layout each gate's branch arrived 0.17 to 0.54 ns later than that estimate
+(0.28 ns on the mean): the extracted clock nets carry about 49 ohm of via
+stack at each pin and twice the estimated capacitance on Metal5. Branches
+whose delay lay in wires grew most, and the ungated register tree spread
+0.31 ns on its own. Release 3.2's flow estimates clock wires at 1.8 ohm/um
+and 0.151 fF/um (scaled per corner), which put the routed mean of each
+branch at the estimate's with a standard deviation of 0.07 ns; it balances
+the leaves of each branch and of the ungated tree before it matches the
+branches, and hangs gates whose flops end after 2.25 ns higher in the tree.
+Function, ports, registers, outline and speed grades are release 3.1's.
+Figures are from the release run of 42c9f79 (sign-off's parasitics, slow
+corner unless named).
+
+| Target | Limit | 3.2 at 115.2 MHz | 3.2 at 122.88 MHz | 3.1 at 115.2 / 122.88 MHz | Source |
+| --- | --- | --- | --- | --- | --- |
+| Setup in func, slow / typ / fast | >= 0 | +0.726 / +3.718 / +5.362 ns | +0.200 / +3.192 / +4.836 ns | +0.678 / +3.795 / +5.459; +0.152 / +3.269 / +4.933 ns | sign-off slack |
+| Setup in shift, slow / typ / fast | >= 0 | +6.475 / +7.115 / +7.477 ns | the same | +6.369 / +7.058 / +7.447 ns | sign-off slack |
+| Hold in func and shift, slow / typ / fast | >= 0 | +0.241 / +0.132 / +0.057 ns | the same | +0.232 / +0.139 / +0.057 ns | sign-off slack |
+| core_clk insertion, latest sink, func / shift | <= 2.7 ns | 2.592 / 2.605 ns | the same | 2.719 / 2.736 ns | make clock-report |
+| core_clk skew, all sinks | <= 0.6 ns | 0.453 ns | the same | 0.600 ns | make clock-report |
+| Clock skew, sign-off's figure | <= 0.6 ns | 0.488 ns | the same | 0.600 ns | sign-off clocks |
+| Power on the workload, typical corner | <= 31.46 mW (goal at 115.2 MHz) | 15.77 mW | 16.48 mW | 15.74 / 16.45 mW | sign-off power |
+| Slew, capacitance, fanout | Liberty and SDC | no pin over | no pin over | no pin over | sign-off electrical |
+| Die area (goal) | <= 2,810,000 um2 | 1857.12 x 1512.00 um, 2,807,965 um2 | the same | the same | sign-off goals |
+| Static IR drop, worst rail | <= 3% | 0.117% | 0.124% | 0.122% / 0.130% | sign-off ir |
+| DRC, LVS | 0 | 0, LVS PASS | the same | the same | sign-off drc, lvs |
+| Detect pass, `detect_cycles - 650000 / lanes` | <= 7,500 | 5,483 (222,150 cycles) | 5,483 | 5,483 | sign-off bench |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 98.4% lines, 97.6% branches; 27 of 30, 18 of 20 | the same RTL | the same | sign-off coverage, mutants |
+| Instances | about 33,000 (estimate) | 39,498 logic cells at synthesis, buffers and ties aside; 56,742 placed; cell area 987,387 um2 | the same | 39,498; 56,687; 987,456 um2 | sign-off size, final report |
+
+The project's own checks on the same build: the reset bench passes all 14
+runs on the synthesized and on the final netlist, the scan flush, the
+four-state reset check, the outline, the hold report (hold-buffer share
+1.49%) and the views check pass. The views check now loads each model's
+output with the pin's own capacitance as well as the external load, as a
+timer does; without it, the 2% misses of releases 2.0 to 3.1 came from the
+check, not from the models. The clock report passes every requirements
+limit and misses two plan budgets (see Open). At the slow corner the
+core_clk and pkt_clk crossing flops differ by 0.309 and 0.330 ns (limit
+0.6).
 
 ## Release 3.1
 
@@ -199,26 +245,23 @@ runs/release_1_2.rst.
 
 ## Open
 
-No sign-off check fails on release 3.1 at either grade. Two of the
-project's own checks fail on it, and the first is a miss of the
-requirements' clock tree targets, so release 3.1 is not closed:
+No sign-off check fails on release 3.2 at either grade, and it meets the
+requirements' targets. The project's clock report still misses two of the
+plan's own budgets, which lie inside the requirements' limits:
 
-- core_clk's latest sink, u_correlator.lane_sample[13], has an insertion
-  delay of 2.719 ns in func and 2.736 ns in shift mode at the slow corner,
-  over the requirements' 2.7 ns, and the flops of core_clk spread 0.600 ns,
-  at the 0.6 ns skew limit (`make clock-report`; sign-off's clocks check,
-  which measures differently, passes). Release 3.0 had core_clk at 2.568 ns
-  and 0.503 ns. In 3.1 the flops' spread sits at the limit and the latest
-  sink lies 0.26 ns above the func mean of 2.456 ns.
-  rx_clk (2.542 ns), pkt_clk and ts_clk keep the limits and the plan's
-  budgets. Mending it needs a rerun from the clock tree stage with a lower
-  core_clk target, which was not made in this session.
-- The functional timing models' pkt_out_data clock-to-output lies 2.2%
-  (typical) and 2.4% (slow) below the database timed alone, against the 2%
-  tolerance of `make check-views` (pkt_out_data[29], cell_rise; release 3.0
-  was at -3.6%). The cause was not traced; the views are written one corner
-  a session. Sign-off's comparison of the committed views with the built
-  ones passes.
+- core_clk's latest sink, u_accumulator.g_sum[3].im_value[29], has an
+  insertion delay of 2.605 ns in shift mode at the slow corner, 5 ps over
+  the plan's 2.6 ns budget (2.592 ns in func; the requirements' limit is
+  2.7 ns). The gated branch that it hangs from was delayed for setup by
+  step 6 of the plan's clock tree steps.
+- In shift mode the four domains' mean insertion delays lie 0.223 ns apart
+  at the slow corner, over the plan's 0.2 ns: pkt_clk's routed mean (2.151
+  ns) lies 0.22 ns below its estimate, against 0.08 to 0.10 ns for the
+  other domains. Typical and fast are within (0.145 and 0.105 ns), and
+  sign-off's hold checks in shift mode pass (+0.057 ns at fast). A flow
+  that matched pkt_clk 0.14 ns later (ba111ab) brought the means within
+  0.063 ns but ended core_clk's latest sink at 2.681 ns, and was not
+  released (runs/release_3_2.rst). Both misses stand in signoff/pending.
 - The detect pass's worst case, with accumulator stalls and the opening
   time stamp, is not derived in the plan; the bench's 222,150 cycles hold at
   both grades (design review S7). No synchronizer MTBF is computed at
@@ -253,12 +296,10 @@ requirements' clock tree targets, so release 3.1 is not closed:
   integration notes rule both out.
 - Hold margin at the fast corner is 0.057 ns, just above the 0.05 ns
   target of the post-route ECO's hold repair.
-- Sign-off's clock skew figure is 0.600 ns against its 0.6 ns limit, which
-  it passes with no margin.
-- The release run of 3.1 was made in the build folder of its commit, whose
+- The release run of 3.2 was made in the build folder of its commit, whose
   stages were all built from that commit's files; no clean clone of
-  cdcd641 was rebuilt this time. Earlier releases rebuilt from a clean
-  clone gave figures equal to their development builds.
+  42c9f79 was rebuilt. Earlier releases rebuilt from a clean clone gave
+  figures equal to their development builds.
 - The reset values of release 1.2 rest on the reference model's figures at
   the reset period of 20 ms; the RTL was simulated at the workload's period
   only.
@@ -314,6 +355,7 @@ A clone holds no tags, so releases are named by commit.
 | 2.0 | b15261d | power-reduced revision from RTL: clock gates, rebuilt clock tree, SRAM read enable on reads only | runs/release_2_0.rst, runs/power_breakdown.rst |
 | 3.0 | 615c695 | 122.88 MHz speed grade on the same database: accumulator prefetch, lane bias load, flow closed at 8.138 ns | runs/release_3_0.rst, runs/speed_grade_timing.rst |
 | 3.1 | cdcd641 (record 959d812) | resets of the sample FIFO and the packet link and the time stamp handshake mended, new run from RTL | runs/release_3_1.rst |
+| 3.2 | 42c9f79 | release 3.1's RTL with the clock trees rebuilt on a fitted clock wire estimate: core_clk within the requirements' insertion and skew targets | runs/release_3_2.rst |
 
 Later RTL changes need a reason from a report, a review or a failing test.
 runs/runs.rst lists every run of the flow.
