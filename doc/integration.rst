@@ -38,8 +38,8 @@ and cycle counts are release 3.0's. For the chip it differs in these ways:
 - The die is release 3.0's, 1,857.12 x 1,512.00 um. On the workload at the
   typical corner, sign-off's power check gives 15.74 mW at 115.2 MHz and
   16.45 mW at 122.88 MHz.
-- The clock insertion delays below are the release 3.1 figures. core_clk's
-  latest sink is 19 ps over the specification's 2.7 ns at the slow corner.
+- core_clk's latest sink was at 2.719 ns at the slow corner, 19 ps over the
+  specification's 2.7 ns; release 3.2 brings it within.
 - The timing models, abstract, netlist and SPEF are new.
 
 Release 3.0
@@ -83,9 +83,9 @@ ways:
   1,512.00 um, since the gated netlist is smaller and the outline follows
   from it. The pins keep their sides and order, and the west and east pins
   move with the shorter edges.
-- The timing models, abstract, netlist and SPEF are new. The clock insertion
-  delays below are the release 2.0 figures, and the gates make the clock
-  pins' load differ from release 1.2's models.
+- The timing models, abstract, netlist and SPEF were new, with new clock
+  insertion delays, and the gates made the clock pins' load differ from
+  release 1.2's models.
 
 Hand-off views
 --------------

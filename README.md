@@ -38,12 +38,13 @@ own checks failed: clock-report
 Every check that the command makes passes, and the project's own checks
 pass but the clock report, which finds two of the plan's budgets missed
 inside the requirements' limits (see Open); both stand in signoff/pending.
-runs/signoff.csv keeps release 3.1's record, which 3.2's figures pass.No clean clone was rebuilt for 3.2. Release 3.1 at cdcd641 and
-release 3.0 at 615c695 (`make release-3-0`) stay in the history; release
-2.0 at b15261d and release 1.2 stay buildable with `make release-2-0` and
-`make release-1-2` (none run here). CI (`.ci/run`, empty HOME, clean clone
-of ba111ab, whose RTL, tests, constraints and flow up to placement are the
-release's) passed 15 of 15 steps.
+runs/signoff.csv keeps release 3.1's record, which 3.2's figures pass. No
+clean clone was rebuilt for 3.2. Release 3.1 is commit cdcd641. Release 3.0
+at 615c695 stays buildable with `make release-3-0`, release 2.0 at b15261d
+with `make release-2-0` and release 1.2 with `make release-1-2` (none run
+here). CI (`.ci/run`, empty HOME,
+clean clone of 173731d, which differs from this commit only in documents)
+passed 15 of 15 steps.
 
 ## Release 3.2
 
