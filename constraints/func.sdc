@@ -101,20 +101,20 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n pkt_rst_n r
 set_false_path -hold -from [get_ports {core_rst_n pkt_rst_n rx_rst_n ts_rst_n}]
 
 # Sample FIFO, rx_clk to core_clk
-# Bound the Gray write pointer, the write side's reset, restart and epoch flags and the Gray drop count into their synchronizers, since rx_clk is asynchronous to core_clk
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins {u_ingress.u_write_pointer_sync.sync_meta*/D u_ingress.u_write_reset_sync.sync_meta*/D u_ingress.u_write_restart_sync.sync_meta*/D u_ingress.u_epoch_sync.sync_meta*/D u_ingress.u_drop_count_sync.sync_meta*/D}]
+# Bound the Gray write pointer, the write side's read reset request and restart flag and the Gray drop count into their synchronizers, since rx_clk is asynchronous to core_clk
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins {u_ingress.u_write_pointer_sync.sync_meta*/D u_ingress.u_read_reset_request_sync.sync_meta*/D u_ingress.u_write_restart_sync.sync_meta*/D u_ingress.u_drop_count_sync.sync_meta*/D}]
 # Drop hold into these first stages, which may go metastable by design
-set_false_path -hold -from [get_clocks rx_clk] -to [get_pins {u_ingress.u_write_pointer_sync.sync_meta*/D u_ingress.u_write_reset_sync.sync_meta*/D u_ingress.u_write_restart_sync.sync_meta*/D u_ingress.u_epoch_sync.sync_meta*/D u_ingress.u_drop_count_sync.sync_meta*/D}]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_pins {u_ingress.u_write_pointer_sync.sync_meta*/D u_ingress.u_read_reset_request_sync.sync_meta*/D u_ingress.u_write_restart_sync.sync_meta*/D u_ingress.u_drop_count_sync.sync_meta*/D}]
 # Bound the FIFO words, which the synchronized write pointer qualifies before the read side loads them
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_ingress.memory*}] -to [get_clocks core_clk]
 # Drop hold on the FIFO words, which stand still while the read side can load them
 set_false_path -hold -from [get_cells {u_ingress.memory*}] -to [get_clocks core_clk]
 
 # Sample FIFO, core_clk to rx_clk
-# Bound the Gray read pointer into its synchronizer, since core_clk is asynchronous to rx_clk
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_ingress.u_read_pointer_sync.sync_meta*/D}]
-# Drop hold into the first stage, which may go metastable by design
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_ingress.u_read_pointer_sync.sync_meta*/D}]
+# Bound the Gray read pointer and the read side's reset acknowledgement into their synchronizers, since core_clk is asynchronous to rx_clk
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_ingress.u_read_pointer_sync.sync_meta*/D u_ingress.u_read_reset_acknowledge_sync.sync_meta*/D}]
+# Drop hold into these first stages, which may go metastable by design
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_ingress.u_read_pointer_sync.sync_meta*/D u_ingress.u_read_reset_acknowledge_sync.sync_meta*/D}]
 
 # Time stamp, core_clk to ts_clk
 # Bound the snapshot request toggle into its synchronizer, since core_clk is asynchronous to ts_clk

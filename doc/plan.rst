@@ -363,15 +363,21 @@ relies on sampling the other end's reset flag while it is low. The FIFO
 write side sets a restarted flag once it has reopened, and the core reset
 clears that flag and the read side's synchronizer of it together, so the
 read side leaves a core reset only on a positive sign that the write side
-has been through its own. The write side also turns an epoch bit each time it
-leaves reset, one rx_clk cycle before it opens, and the read side resets
-again on a new epoch, which covers an rx reset that a stopped core_clk
-missed. The write side decides between writing and dropping from the reset
-state sampled at the edge that registers the sample and carried with it, and
-one flop takes the drop decision, so a reset pin that changes at any time
-cannot split the drop count's update. The packet link's core end leaves
-reset only after a pkt_clk edge has reset the pkt end, and the pkt end loads
-no word until the port itself is out of reset.
+has been through its own. The write side also raises a read reset request
+with its own reset and lowers it only once it has seen the read side in
+reset after its own reset ended. The read side stays in reset while the
+synchronized request is high, and that synchronizer's output returns to the
+write side as the acknowledgement, through a synchronizer that the write
+side's reset clears. Each rx reset is therefore followed by a read side
+reset, however many rx resets come while core_clk is stopped, and no word
+written before an rx reset can be read after it. Until the acknowledgement
+arrives, the write side takes the read pointer as 0 when it judges whether
+the FIFO is full. The write side decides between writing and dropping from
+the reset state sampled at the edge that registers the sample and carried
+with it, and one flop takes the drop decision, so a reset pin that changes
+at any time cannot split the drop count's update. The packet link's core end
+leaves reset only after a pkt_clk edge has reset the pkt end, and the pkt
+end loads no word until the port itself is out of reset.
 
 Memories
 --------

@@ -40,13 +40,15 @@ module ssb_ingress (
   logic [11:0] held_q;
   logic        write_leaving;
   logic        write_enable;
-  logic        write_epoch;
+  logic        read_reset_request;
+  logic        read_reset_acknowledged;
   logic        write_restarted;
   logic        gap_pending;
   logic [3:0]  write_bin;
   logic [3:0]  write_gray;
   logic [3:0]  write_bin_next;
   logic [3:0]  read_gray_rx;
+  logic [3:0]  read_gray_write;
   logic        full;
   logic        accept;
   logic        drop;
@@ -57,11 +59,8 @@ module ssb_ingress (
   logic [24:0] memory [DEPTH];
 
   // Read side resets
-  logic write_up_core;
+  logic read_reset_due;
   logic restart_seen;
-  logic epoch_core;
-  logic read_epoch;
-  logic read_release;
   logic core_link_rst_n;
   logic read_rst_n;
 
@@ -141,8 +140,7 @@ module ssb_ingress (
     held_q <= port_q;
   end
 
-  // Leave reset in two steps. The epoch turns one rx_clk cycle before the
-  // write side opens, so that core_clk sees the new epoch first.
+  // Leave reset in two steps, with the intake's two stages
   always_ff @(posedge rx_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_leaving <= 1'b0;
@@ -153,13 +151,25 @@ module ssb_ingress (
     end
   end
 
-  always_ff @(posedge rx_clk or negedge count_rst_n) begin
-    if (!count_rst_n) begin
-      write_epoch <= 1'b0;
-    end else if (write_rst_n && !write_leaving) begin
-      write_epoch <= ~write_epoch;
+  // Ask the read side to reset. The request rises with the write side's
+  // reset and falls only once the read side has been seen in reset after the
+  // write side left its own, through a synchronizer that the write side's
+  // reset clears. Every write-side reset therefore resets the read side
+  // after it, however many come while core_clk is stopped.
+  always_ff @(posedge rx_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      read_reset_request <= 1'b1;
+    end else if (read_reset_acknowledged) begin
+      read_reset_request <= 1'b0;
     end
   end
+
+  ssb_sync u_read_reset_acknowledge_sync (
+    .clk     (rx_clk),
+    .rst_n   (write_rst_n),
+    .data_in (read_reset_due),
+    .data_out(read_reset_acknowledged)
+  );
 
   // Mark the write side reopened since the core reset began. The core
   // reset clears this flag and the read side's copy together.
@@ -171,8 +181,11 @@ module ssb_ingress (
     end
   end
 
-  // Decide write or drop
-  assign full = (write_gray == {~read_gray_rx[3:2], read_gray_rx[1:0]});
+  // Decide write or drop. Until the read side has acknowledged its reset,
+  // its pointer is taken as 0, where that reset puts it, since the
+  // synchronized copy can still hold the pointer from before.
+  assign read_gray_write = read_reset_request ? 4'd0 : read_gray_rx;
+  assign full = (write_gray == {~read_gray_write[3:2], read_gray_write[1:0]});
   assign accept = held_valid & intake_open & write_enable & ~full;
   assign drop = held_valid & ~accept;
   assign write_bin_next = write_bin + 4'd1;
@@ -231,12 +244,14 @@ module ssb_ingress (
     .data_out(read_gray_rx)
   );
 
-  // See the write side's reset in core_clk
-  ssb_sync u_write_reset_sync (
+  // See the write side's request in core_clk. The stages have no reset, so
+  // that a request stays due through a core reset. While it is due the read
+  // side is in reset, and the stage's output is the acknowledgement.
+  ssb_sync u_read_reset_request_sync (
     .clk     (clk),
     .rst_n   (1'b1),
-    .data_in (write_enable),
-    .data_out(write_up_core)
+    .data_in (read_reset_request),
+    .data_out(read_reset_due)
   );
 
   // Hold the read side after a core reset until the write side has reopened
@@ -253,32 +268,10 @@ module ssb_ingress (
 
   assign core_link_rst_n = rst_n & (restart_seen | test_mode);
 
-  // Follow the write side's epoch. An rx reset that core_clk missed while
-  // stopped leaves a new epoch, which resets the read side once more. The
-  // epoch is seen at least one rx_clk cycle before write_up_core rises,
-  // because rx_clk is under half the core_clk rate.
-  ssb_sync u_epoch_sync (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .data_in (write_epoch),
-    .data_out(epoch_core)
-  );
-
-  always_ff @(posedge clk or negedge core_link_rst_n) begin
-    if (!core_link_rst_n) begin
-      read_epoch   <= 1'b0;
-      read_release <= 1'b0;
-    end else begin
-      if (!read_release) begin
-        read_epoch <= epoch_core;
-      end
-      read_release <= write_up_core & (read_epoch == epoch_core);
-    end
-  end
-
-  // Enter reset straight from write_up_core, so that a write pointer cleared
-  // by an rx reset still arrives a stage after the reset
-  assign read_rst_n = core_link_rst_n & ((write_up_core & read_release) | test_mode);
+  // Enter reset straight from the synchronized request, two core_clk
+  // stages after the write side's reset, so that a write pointer cleared by
+  // it arrives a stage after the read side's reset
+  assign read_rst_n = core_link_rst_n & (~read_reset_due | test_mode);
 
   // Bring the write pointer into core_clk. The third stage makes a pointer
   // cleared by an rx reset arrive no earlier than the reset itself.

@@ -33,8 +33,8 @@ reason = "Gray-coded FIFO pointers and drop count, one bit changes per source cl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.write_epoch"]
-reason = "toggle that the sample FIFO's write side turns each time it leaves reset"
+from = ["u_ingress.u_read_reset_request_sync.sync_out"]
+reason = "level by which the sample FIFO's read side acknowledges the write side's read reset request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -60,7 +60,7 @@ reason = "raw reset pins, asserted asynchronously and released through two-stage
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ingress.write_enable", "u_ingress.write_restarted", "u_timestamp.time_link_up"]
+from = ["u_ingress.read_reset_request", "u_ingress.write_restarted", "u_timestamp.time_link_up"]
 reason = "the far end's out-of-reset flag, which resets the near end of the crossing through a synchronizer"
 
 # Scan

@@ -108,7 +108,8 @@ for lanes in $lane_counts; do
   build "$lanes"
   for grade in 115m2 122m88; do
     for test in core_reset_clock_stopped pkt_reset_clock_stopped pkt_reset_clock_stopped_detect \
-      detect_mask_zero core_reset_drop core_reset_release_edge rx_reset_core_clock_stopped; do
+      detect_mask_zero core_reset_drop core_reset_release_edge rx_reset_core_clock_stopped \
+      rx_reset_twice_core_clock_stopped rx_reset_twice_core_clock_stopped_detect; do
       name=lanes${lanes}_${grade}_$test
       [ -n "$netlist" ] && name=netlist_${grade}_$test
       echo "running +test=$test +grade=$grade at LANES $lanes"

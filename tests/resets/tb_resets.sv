@@ -19,6 +19,7 @@ module tb_resets #(
   localparam logic [3:0] TYPE_PASS_END = 4'd11;
 
   localparam int ROTATOR = 0;
+  localparam int ACCUMULATOR = 1;
   localparam int CORRELATOR = 2;
 
   // Clocks
@@ -780,6 +781,221 @@ module tb_resets #(
     rx_reset_phase(1'b1);
   endtask
 
+  function automatic string plural(int count);
+    string ending = "";
+    if (count != 1) ending = "s";
+    return ending;
+  endfunction
+
+  // Pulses of 1 us low, 1 us apart, ending 1 us after the last rise
+  task automatic pulse_rx_reset(int count);
+    repeat (count) begin
+      rx_rst_n = 1'b0;
+      #1000;
+      rx_rst_n = 1'b1;
+      #1000;
+    end
+  endtask
+
+  // Stop core_clk and pkt_clk low, pulse rx_rst_n, then restart them
+  task automatic rx_resets_with_clocks(string label, int resets, bit stop_core);
+    if (stop_core) begin
+      step($sformatf("%s: stop core_clk and pkt_clk low", label));
+      stop_clocks(1'b1);
+      #(300 - 4 * core_period);
+    end else begin
+      #300;
+    end
+    step($sformatf("%s: pulse rx_rst_n low for 1 us, %0d time%s", label, resets, plural(resets)));
+    pulse_rx_reset(resets);
+    if (stop_core) begin
+      step($sformatf("%s: restart core_clk and pkt_clk", label));
+      start_clocks();
+    end
+    #2000;
+  endtask
+
+  // rx resets between two samples, counted from a power-up reset
+  task automatic rx_reset_count_phase(int resets, bit stop_core);
+    string label = $sformatf("%0d rx reset%s, %s", resets, plural(resets),
+                             stop_core ? "core_clk stopped" : "core_clk running");
+    logic [31:0] status[$];
+    logic [31:0] value;
+    int drops_before;
+    int stream = 301;
+    int after_arm = 850;
+
+    // Move beam 0's window past every index streamed here, so that the
+    // rotator grants reads at each step.
+    step($sformatf("%s: beam 0's PSS window to index 4000, then %0d samples", label, stream));
+    write_register(ROTATOR, 8'h08, 32'd4000);
+    expect_register($sformatf("%s: beam 0's PSS window at index 4000", label), ROTATOR, 8'h08, 32'd4000);
+    queue_noise(stream);
+    drain_samples();
+    get_status(status);
+    drops_before = status[1][15:0];
+    check($sformatf("%s: no drops before the resets", label), drops_before == 0, $sformatf("%0d", drops_before));
+    expect_register($sformatf("%s: timeline at index %0d before the resets", label, stream), ROTATOR, 8'h12,
+                    32'h0100_0000 | stream);
+
+    rx_resets_with_clocks(label, resets, stop_core);
+
+    step($sformatf("%s: read rotator 0x12 before any sample", label));
+    expect_register($sformatf("%s: timeline unchanged until samples arrive", label), ROTATOR, 8'h12,
+                    32'h0100_0000 | stream);
+
+    step($sformatf("%s: one sample after the resets", label));
+    queue_noise(1);
+    drain_samples();
+    read_register(ROTATOR, 8'h12, value);
+    check($sformatf("%s: timeline disarmed with timing lost", label), value[25:24] == 2'b10,
+          $sformatf("read 0x%08x", value));
+    get_status(status);
+    check($sformatf("%s: status shows the timeline disarmed and timing lost", label), status[2][2:1] == 2'b10,
+          $sformatf("0x%08x", status[2]));
+
+    step($sformatf("%s: arm at index 0 and stream %0d samples", label, after_arm));
+    write_register(ROTATOR, 8'h12, 32'd0);
+    queue_noise(after_arm);
+    drain_samples();
+    get_status(status);
+    check($sformatf("%s: drop count unchanged by the resets", label), status[1][15:0] == drops_before,
+          $sformatf("%0d, expected %0d", status[1][15:0], drops_before));
+    check($sformatf("%s: status shows the timeline armed and timing not lost", label), status[2][2:1] == 2'b01,
+          $sformatf("0x%08x", status[2]));
+    expect_register($sformatf("%s: timeline at index %0d", label, after_arm), ROTATOR, 8'h12,
+                    32'h0100_0000 | after_arm);
+  endtask
+
+  // Two resets with core_clk stopped, the same with core_clk running, then one, three and four
+  task automatic run_rx_reset_twice_core_clock_stopped();
+    int counts[3] = '{1, 3, 4};
+    rx_reset_count_phase(2, 1'b1);
+    reset_all();
+    step("power-up reset done");
+    rx_reset_count_phase(2, 1'b0);
+    foreach (counts[n]) begin
+      reset_all();
+      step("power-up reset done");
+      rx_reset_count_phase(counts[n], 1'b1);
+    end
+  endtask
+
+  // Detect over beam 0, returning the result words
+  task automatic detect_beam_zero(string label, output logic [31:0] result[$]);
+    logic [31:0] words[$];
+    bit complete;
+    realtime header_time;
+    realtime end_time;
+    put_word(1'b1, header(TYPE_DETECT, 0, 8'h01, 0));
+    // Allow 1 ms, since a pass over a valid beam runs for hundreds of microseconds
+    get_packet(result, 1_000_000, complete, header_time, end_time);
+    check($sformatf("%s: result of beam 0", label), complete && result[0] == header(TYPE_RESULT, 0, 0, 6),
+          complete ? $sformatf("header 0x%08x", result[0]) : "none");
+    if (!complete) begin
+      result = {};
+      repeat (7) result.push_back(32'hffff_ffff);
+    end
+    $display("  %s: result words 1 to 6 0x%08x 0x%08x 0x%08x 0x%08x 0x%08x 0x%08x", label, result[1], result[2],
+             result[3], result[4], result[5], result[6]);
+    get_packet(words, 20000, complete, header_time, end_time);
+    check($sformatf("%s: pass end of beam 0", label),
+          complete && words[0] == header(TYPE_PASS_END, 0, 0, 1) && words[1] == 32'h01,
+          complete ? $sformatf("0x%08x 0x%08x", words[0], words[1]) : "none");
+  endtask
+
+  // Beam 0 without a valid flag reads 0 in words 1 to 3, the SSB count included
+  task automatic expect_beam_zero_not_valid(string label);
+    logic [31:0] result[$];
+    detect_beam_zero(label, result);
+    check($sformatf("%s: buffer valid 0", label), result[1][25] == 1'b0, $sformatf("word 1 0x%08x", result[1]));
+    check($sformatf("%s: detected 0", label), result[1][24] == 1'b0, $sformatf("word 1 0x%08x", result[1]));
+    check($sformatf("%s: words 1 to 3 all 0", label), result[1] == 0 && result[2] == 0 && result[3] == 0,
+          $sformatf("0x%08x 0x%08x 0x%08x", result[1], result[2], result[3]));
+  endtask
+
+  // Two rx resets with core_clk stopped while beam 0's first SSB lacks 12 samples
+  task automatic run_rx_reset_twice_core_clock_stopped_detect();
+    logic [31:0] status[$];
+    logic [31:0] result[$];
+    int window = 10;
+    int sss_offset = 256;
+    int last_index = 599;
+    int stream = 500;
+    int after_arm = 520;
+    int drops_before;
+
+    step("beam 0's PSS window to index 4000, then 16 samples");
+    write_register(ROTATOR, 8'h08, 32'd4000);
+    queue_noise(16);
+    drain_samples();
+    expect_register("timeline at index 16", ROTATOR, 8'h12, 32'h0100_0010);
+
+    step("load the reference");
+    load_reference(32'h5eed_0004);
+    expect_register("reference loaded", CORRELATOR, 8'h01, 1);
+
+    step($sformatf("layout: every PSS window at index %0d, SSS offset %0d, last index %0d", window, sss_offset,
+                   last_index));
+    // Arm at index 0 before moving the windows. Index 16 lies inside the new
+    // windows, and the rotator would hold the writes there until a sample arrives.
+    write_register(ROTATOR, 8'h12, 32'd0);
+    for (int beam = 0; beam < 8; beam++) write_register(ROTATOR, 8'h08 + beam, window);
+    write_register(ROTATOR, 8'h10, sss_offset);
+    write_register(ROTATOR, 8'h11, last_index);
+    for (int beam = 0; beam < 8; beam++) begin
+      expect_register($sformatf("PSS window of beam %0d", beam), ROTATOR, 8'h08 + beam, window);
+    end
+    expect_register("SSS offset", ROTATOR, 8'h10, sss_offset);
+    expect_register("last index", ROTATOR, 8'h11, last_index);
+
+    // Stop 12 samples short of the end of beam 0's SSS window, at index 510
+    step($sformatf("arm the timeline at index %0d and stream %0d samples", window, stream));
+    write_register(ROTATOR, 8'h12, window);
+    expect_register($sformatf("timeline armed at index %0d", window), ROTATOR, 8'h12, 32'h0100_0000 | window);
+    queue_noise(stream);
+    drain_samples();
+    get_status(status);
+    drops_before = status[1][15:0];
+    check("no drops before the resets", drops_before == 0, $sformatf("%0d", drops_before));
+    check("no valid flag while beam 0's first SSB is open", status[2][15:8] == 8'h00,
+          $sformatf("0x%08x", status[2]));
+    check("status shows the timeline armed and timing not lost", status[2][2:1] == 2'b01,
+          $sformatf("0x%08x", status[2]));
+
+    rx_resets_with_clocks("2 rx resets, core_clk stopped", 2, 1'b1);
+
+    step("detect over beam 0 before any sample");
+    expect_beam_zero_not_valid("open SSB after the resets");
+
+    step("one sample after the resets");
+    queue_noise(1);
+    drain_samples();
+    get_status(status);
+    check("valid flags clear after the sample", status[2][15:8] == 8'h00, $sformatf("0x%08x", status[2]));
+    check("status shows the timeline disarmed and timing lost", status[2][2:1] == 2'b10,
+          $sformatf("0x%08x", status[2]));
+    expect_beam_zero_not_valid("SSB discarded by the sample");
+
+    // Check that a full SSB after the arm sets the flag again
+    step($sformatf("arm at index %0d and stream %0d samples", window, after_arm));
+    write_register(ROTATOR, 8'h12, window);
+    queue_noise(after_arm);
+    drain_samples();
+    get_status(status);
+    check("drop count unchanged by the resets", status[1][15:0] == drops_before,
+          $sformatf("%0d, expected %0d", status[1][15:0], drops_before));
+    check("beam 0 alone valid after a full SSB", status[2][15:8] == 8'h01, $sformatf("0x%08x", status[2]));
+    check("status shows the timeline armed and timing not lost after the arm", status[2][2:1] == 2'b01,
+          $sformatf("0x%08x", status[2]));
+    expect_register($sformatf("timeline at index %0d", window + after_arm), ROTATOR, 8'h12,
+                    32'h0100_0000 | (window + after_arm));
+    expect_register("SSB count of beam 0", ACCUMULATOR, 8'h08, 32'd1);
+    detect_beam_zero("full SSB after the arm", result);
+    check("full SSB after the arm: buffer valid 1", result[1][25] == 1'b1, $sformatf("word 1 0x%08x", result[1]));
+    check("full SSB after the arm: SSB count 1", result[3][31:24] == 8'd1, $sformatf("word 3 0x%08x", result[3]));
+  endtask
+
   // Run selection
   initial begin
     string selected;
@@ -808,6 +1024,8 @@ module tb_resets #(
       "core_reset_drop": run_core_reset_drop();
       "core_reset_release_edge": run_core_reset_release_edge();
       "rx_reset_core_clock_stopped": run_rx_reset_core_clock_stopped();
+      "rx_reset_twice_core_clock_stopped": run_rx_reset_twice_core_clock_stopped();
+      "rx_reset_twice_core_clock_stopped_detect": run_rx_reset_twice_core_clock_stopped_detect();
       default: check("known run name", 1'b0, selected);
     endcase
     #1000;
