@@ -631,9 +631,16 @@ branch by branch.
    grew by 0.06 ns from the placement estimate to the routed layout, and the
    gates' by 0.05 ns with the slower edge. They become sg13g2_buf_16 (32 of
    them).
-3. It hangs each gate whose flops end after 2.25 ns from the net one level
-   higher in the tree, up to three levels, and takes off a buffer that is
-   left without a load.
+3. It hangs each gate whose flops end after 2.25 ns from the first net
+   above its driver that has room for another load, passing over full
+   nets, up to three times, and takes off a buffer that is left without a
+   load. The SSS search's gate drives 2,512 flops, and below a full net its
+   branch would end at 2.70 ns.
+
+   It then buffers long clock wires, and from here on legalizes each
+   step's delay cells before the next step measures. On the release 3.2
+   layout both came only after step 8, and moved core_clk's latest flop
+   from 2.413 to 2.590 ns on the estimate.
 4. Inside each group of flops (a gate's branch, or the ungated register
    tree), the latest leaf sets the group's goal, and each leaf net that ends
    0.1 ns or more before it gets a delay cell at its buffer's input, or at
@@ -653,10 +660,13 @@ branch by branch.
    is useful skew.
 7. The other domains are matched to the slowest domain's mean with delay
    cells behind their clock muxes, since the domains' means must agree
-   within 0.2 ns in shift mode. With the fitted wires no domain gets an
-   allowance for routing.
+   within 0.2 ns in shift mode. pkt_clk is matched 0.14 ns later on the
+   estimate, because on the release 3.2 layout its routed mean lay 0.22 ns
+   below its estimate, against 0.08 to 0.10 ns for the other domains.
 8. Each SRAM clock pin hangs from the level of the register tree whose lead
-   on the flops' mean comes closest to 0.2 ns.
+   on the flops' mean comes closest to 0.2 ns, starting from the nearest
+   leaf buffer that a tree buffer drives. A leaf delay cell of step 4 is a
+   sg13g2_buf_2 and cannot drive an SRAM clock pin and its wire.
 
 The goal of step 3 leaves, below the 2.6 ns budget, 0.15 ns for the
 branches of step 6 and about 0.2 ns for the estimate's error on a single

@@ -186,8 +186,10 @@ proc register_tree_root {iterm} {
   return [[$pin getInst] getName]/[[$pin getMTerm] getName]
 }
 
-# Hang a clock gate from the tree one level higher: its clock pin moves to the net above the buffer that drives it,
-# and that buffer goes if nothing else hangs from it. Returns 0 where the net above is not a tree buffer's or is full.
+# Hang a clock gate from the tree higher up: its clock pin moves to the first net above the buffer that drives it
+# with room for another load, and that buffer goes if nothing else hangs from it. A full net is passed over, since
+# the SSS search's gate (2,512 flops) once hung below a full leaf-level net and ended its branch at 2.70 ns. Returns
+# 0 where no tree buffer's net within three levels has room.
 proc raise_gate {gate} {
   global cts_cluster_size
   set clock_pin [$gate findITerm CLK]
@@ -198,12 +200,16 @@ proc raise_gate {gate} {
   }
   set buffer [$driver getInst]
   set above [[$buffer findITerm A] getNet]
-  set above_driver [$above getFirstOutput]
-  if {$above_driver eq "NULL" || ![string match clkbuf_* [[$above_driver getInst] getName]]} {
-    return 0
+  for {set level 0} {$level < 3} {incr level} {
+    set above_driver [$above getFirstOutput]
+    if {$above_driver eq "NULL" || ![string match clkbuf_* [[$above_driver getInst] getName]]} {
+      return 0
+    }
+    set loads [llength [lmap load [$above getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
+    if {$loads < $cts_cluster_size} break
+    set above [[[$above_driver getInst] findITerm A] getNet]
   }
-  set loads [llength [lmap load [$above getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
-  if {$loads >= $cts_cluster_size} {
+  if {$level == 3} {
     return 0
   }
   $clock_pin disconnect
@@ -276,6 +282,29 @@ foreach clock $functional_clocks {
   puts "cts: $clock raised clock gates by $raised tree levels in all"
 }
 
+# Legalize the cells added since the last estimate and estimate again
+proc settle {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Slow-corner span of each domain's flops, to follow the trees through the steps below
+proc report_spans {step} {
+  global functional_clocks
+  foreach clock $functional_clocks {
+    lassign [arrival_range $clock [concat {*}[dict values [flop_groups $clock]]]] first last
+    puts [format "cts: %s flops %.3f to %.3f ns %s" $clock $first $last $step]
+  }
+}
+report_spans "once the gates are raised"
+
+# Buffer long clock wires before balancing, and legalize each step's delay cells before the next step measures.
+# On the release 3.2 layout these came after the balancing, and moved core_clk's latest flop from 2.413 to 2.590 ns
+# on the estimate.
+repair_clock_nets
+settle
+report_spans "after the clock wires are repaired"
+
 # Balance the leaves inside each group before the groups are matched. The ungated register tree spans the die, and
 # on the release 3.1 layout its flops spread over 0.31 ns (2.119 to 2.432 ns at slow), which set the earliest sink of
 # core_clk; the deeper gated branches spread by up to 0.20 ns inside. The latest leaf of a group sets its goal, and
@@ -326,6 +355,7 @@ foreach clock $functional_clocks {
     incr balanced [balance_leaves $clock $name $iterms]
   }
   puts "cts: $clock added $balanced delay cells to balance leaves inside their groups"
+  if {$balanced} settle
   if {[dict size $groups] < 2} continue
 
   # The latest group sets the target, and each earlier group gets delay cells at its gate's clock pin (or at the top
@@ -346,7 +376,7 @@ foreach clock $functional_clocks {
       incr inserted
     }
     if {$inserted == 0} break
-    estimate_parasitics -placement
+    settle
     incr delayed $inserted
   }
 
@@ -371,7 +401,7 @@ foreach clock $functional_clocks {
       incr inserted
     }
     if {$inserted == 0} break
-    estimate_parasitics -placement
+    settle
     incr useful $inserted
   }
 
@@ -380,19 +410,24 @@ foreach clock $functional_clocks {
     $clock $target $delayed $useful $first $last]
 }
 
+report_spans "once balanced"
+
 # Match the domains' insertion delays to the slowest, with delay cells behind the shorter domains' muxes, finer as
-# they close in. With clock wires estimated at their extracted values, no domain gets an allowance for routing.
-set routed_core_allowance 0.0
-set latest 0.0
+# they close in. On the release 3.2 layout the routed means of core_clk, rx_clk and ts_clk lay 0.08 to 0.10 ns below
+# their estimates at the end of this stage, and pkt_clk's, whose tree hangs from a long trunk to the east edge, 0.22 ns
+# below, so that the shift-mode means spread 0.223 ns against the limit of 0.2 ns. pkt_clk is matched that much later
+# on the estimate.
+set routed_allowance {core_clk 0.0 pkt_clk 0.14 rx_clk 0.0 ts_clk 0.0}
+set latest -inf
 foreach clock $functional_clocks {
   dict set latency $clock [mean_clock_arrival $clock slow]
-  if {[dict get $latency $clock] > $latest} {
-    set latest [dict get $latency $clock]
-    set slowest $clock
+  set adjusted [expr {[dict get $latency $clock] - [dict get $routed_allowance $clock]}]
+  if {$adjusted > $latest} {
+    set latest $adjusted
   }
 }
 foreach clock $functional_clocks {
-  set goal [expr {$clock eq $slowest ? $latest : $latest + $routed_core_allowance}]
+  set goal [expr {$latest + [dict get $routed_allowance $clock]}]
   for {set added 0} {$goal - [dict get $latency $clock] > 0.05 && $added < 16} {incr added} {
     set net [mux_output_net $clock]
     set driver [[$net getFirstOutput] getInst]
@@ -408,7 +443,8 @@ foreach clock $functional_clocks {
 }
 
 # Hang each SRAM clock pin from the register tree at the level above its nearest leaf buffer whose lead on the flops
-# comes closest to the target
+# comes closest to the target. Only a leaf buffer that a tree buffer drives serves: one behind a leaf delay cell
+# (sg13g2_buf_2) once took the reference SRAM's clock pin and wire, and its flops' edge arrived 0.5 ns late.
 proc drives_register {buffer} {
   foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
@@ -427,6 +463,8 @@ foreach inst $srams {
   set best_distance inf
   foreach buffer [[ord::get_db_block] getInsts] {
     if {![string match clkbuf_* [$buffer getName]] || ![drives_register $buffer]} continue
+    set parent_driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$parent_driver eq "NULL" || ![string match clkbuf_* [[$parent_driver getInst] getName]]} continue
     if {[buffered_root [[$buffer findITerm A] getNet]] ne $root} continue
     set box [$buffer getBBox]
     set distance [expr {abs([$box xMin] - [lindex $pin_location 1]) + abs([$box yMin] - [lindex $pin_location 2])}]
@@ -457,7 +495,8 @@ foreach inst $srams {
 
 # Legalize the new cells and fix the clock wires
 repair_clock_nets
-detailed_placement
+settle
+report_spans "once the SRAM clock pins hang from the tree"
 
 # Read the constraints again, now against the built tree
 set ::clock_tree_built 1
@@ -481,6 +520,7 @@ detailed_placement
 check_placement -verbose
 
 # Report the trees
+report_spans "after timing repair"
 foreach clock $functional_clocks {
   puts [format "cts: %s mean insertion %.3f ns at slow" $clock [mean_clock_arrival $clock slow]]
 }
