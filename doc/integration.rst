@@ -6,6 +6,24 @@ five clock inputs and four reset inputs. This page lists what the chip
 around it must provide, and what the receiver of its packets must do with
 them. Ports, packets and registers are in the interface document.
 
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2 with the sample FIFO's read-side reset mended,
+laid out again from RTL. Its ports, registers, speed grades, modes and
+cycle counts are release 3.2's. For the chip it differs in these ways:
+
+- Any number of rx resets through which core_clk is stopped leave the block
+  as one rx reset with the clocks running does. In release 3.2 an even
+  number left the FIFO's read side with its old pointer, and up to 15 words
+  written before the resets were taken as samples, so do not stop core_clk
+  through more than one rx reset with a 3.2 partition.
+- The clock insertion delays below are the release 3.3 figures. The four
+  domains' means in shift mode now lie within 0.099 ns of each other at the
+  slow corner (release 3.2: 0.223 ns).
+- The timing models, abstract, netlist and SPEF are new. The die is
+  unchanged.
+
 Release 3.2
 -----------
 
@@ -13,10 +31,9 @@ Release 3.2 is release 3.1's RTL, constraints and outline with the clock
 trees built again. Its ports, registers, speed grades, modes, function and
 cycle counts are release 3.1's. For the chip it differs in these ways:
 
-- The clock insertion delays below are the release 3.2 figures. core_clk's
-  latest sink is 2.592 ns in functional mode at the slow corner, within the
-  specification's 2.7 ns (release 3.1: 2.719 ns), and pkt_clk now reaches
-  its flops about 0.2 ns earlier than core_clk on the mean.
+- core_clk's latest sink was at 2.592 ns in functional mode at the slow
+  corner, within the specification's 2.7 ns (release 3.1: 2.719 ns), and
+  pkt_clk reached its flops about 0.2 ns earlier than core_clk on the mean.
 - The timing models, abstract, netlist and SPEF are new. The die is
   unchanged.
 
@@ -193,6 +210,15 @@ packet in progress is abandoned in both directions. A receiver of packets
 must therefore drop a partly received packet when the next word with
 pkt_out_first = 1 arrives, and a sender must start again with a header.
 
+An rx reset empties the sample FIFO at both ends, also while core_clk is
+stopped. The rx side raises a reset request with rx_rst_n and holds it until
+it has seen, through a synchronizer, that the core side's read end is in
+reset; the read end stays in reset for as long as it sees the request. Any
+number of rx resets through which core_clk is stopped therefore leave the
+block as one rx reset with the clocks running does: the read end resets at
+the first core_clk edges after the clock starts, and no sample written
+before an rx reset is taken after it.
+
 Since release 1.1 you can release core_rst_n while core_clk is stopped. The
 condition on ts_clk makes the time stamp's ts_clk side pass through its link
 reset before the first detect pass after the core reset, which needs a
@@ -211,7 +237,7 @@ running. ``make known-misses`` shows the unit bench's case
 ``+core_reset_short_request`` (a request four core_clk cycles after a 2 ns
 core reset) and ``+core_reset_time_clock_stopped`` (ts_clk stopped through
 the core reset). Both get the stamp of the request before the reset on
-releases 1.1, 1.2 and 2.0, and are listed as misses.
+releases 1.1 to 3.3, and are listed as misses.
 
 Using the results
 -----------------
@@ -248,29 +274,29 @@ Each clock port feeds a port buffer, the domain's clock mux and the domain's
 own tree. Balance the chip's clock tree to the insertion delays below, from
 the port to the sinks, in functional mode on the final layout with sign-off's
 extraction. The core_clk figures include the nine SRAM clock pins, which are
-clocked 0.08 to 0.21 ns ahead of the flops' mean at the slow corner.
+clocked 0.21 to 0.27 ns ahead of the flops' mean at the slow corner.
 
 ========== ======================== ======================== ========================
 Clock      Slow (min / mean / max)  Typical                  Fast
 ========== ======================== ======================== ========================
-core_clk   2.139 / 2.346 / 2.592 ns 1.384 / 1.521 / 1.686 ns 0.954 / 1.048 / 1.166 ns
-pkt_clk    2.109 / 2.141 / 2.149 ns 1.347 / 1.380 / 1.388 ns 0.920 / 0.945 / 0.952 ns
-rx_clk     2.302 / 2.359 / 2.468 ns 1.490 / 1.519 / 1.569 ns 1.028 / 1.048 / 1.067 ns
-ts_clk     2.313 / 2.329 / 2.350 ns 1.486 / 1.498 / 1.510 ns 1.019 / 1.029 / 1.040 ns
+core_clk   2.089 / 2.361 / 2.600 ns 1.342 / 1.531 / 1.712 ns 0.923 / 1.057 / 1.219 ns
+pkt_clk    2.231 / 2.277 / 2.335 ns 1.419 / 1.461 / 1.502 ns 0.963 / 0.998 / 1.029 ns
+rx_clk     2.299 / 2.378 / 2.456 ns 1.491 / 1.535 / 1.576 ns 1.035 / 1.062 / 1.089 ns
+ts_clk     2.287 / 2.310 / 2.375 ns 1.467 / 1.486 / 1.536 ns 1.005 / 1.024 / 1.064 ns
 ========== ======================== ======================== ========================
 
 Every maximum is within the 2.7 ns that the specification allows; core_clk
-reaches 2.605 ns in shift mode at the slow corner. pkt_clk must reach its
+reaches 2.619 ns in shift mode at the slow corner. pkt_clk must reach its
 pin between 0 and 0.35 ns after core_clk. The two trees are built so that
 their skew at the crossing flops, with that offset at its worst, stays
-within 0.6 ns (0.309 ns from core_clk to pkt_clk and 0.330 ns back at the
+within 0.6 ns (0.343 ns from core_clk to pkt_clk and 0.457 ns back at the
 slow corner). In shift mode scan_clk drives all four trees through the
-clock muxes, and the four domains' mean insertion delays lie within 0.223
-ns of each other at the slow corner (pkt_clk the earliest), 0.145 ns at
-typical and 0.105 ns at fast. The figures come from the view reports
-(``make views``) of the build of commit 41e1795, whose files the release
-commit 42c9f79 builds unchanged. The make target clock-report gives them
-for every corner and mode.
+clock muxes, and the four domains' mean insertion delays lie within 0.099
+ns of each other at the slow corner (pkt_clk the earliest), 0.073 ns at
+typical and 0.064 ns at fast. The figures come from the view reports
+(``make views``) of the build of commit 3a04a81, whose files the release
+commit 72d5a94 builds unchanged. The make target clock-report gives
+them for every corner and mode.
 
 Supplies and IR drop
 --------------------

@@ -984,29 +984,30 @@ limits and these budgets on the final database.
 
 Insertion delay. The rebalancing steps set the core_clk target at the
 latest group on the fitted placement estimate after the deepest gates hang
-higher (2.342 ns at the slow corner for the 3.1 netlist), and step 6 lets a
-gated branch end up to 0.15 ns past it. Legalizing the delay cells and the
-timing repair that follow widen the span on the estimate (to 2.287 to 2.601
-ns in release 3.2's tree), and routing then moves single branches by up to
-about 0.2 ns either way. The other domains are matched at their means to
-the slowest mean. On the release 3.2 layout, at the slow corner on
-sign-off's parasitics, core_clk ends at 2.592 ns (func) and 2.605 ns
-(shift), at a gated branch that step 6 delays, 5 ps over the budget in
-shift mode and within the 2.7 ns limit. pkt_clk's routed mean lies 0.22 ns
-below its estimate, against 0.08 to 0.10 ns for the other domains, so the
-shift-mode means spread 0.223 ns at the slow corner, over the plan's 0.2 ns
-(0.145 ns at typical and 0.105 ns at fast).
+higher, and step 6 lets a gated branch end up to 0.15 ns past it.
+Legalizing the delay cells and the timing repair that follow widen the span
+on the estimate, and routing then moves single branches by up to about 0.2
+ns either way. The other domains are matched at their means to the slowest
+mean, pkt_clk 0.14 ns later. On the release 3.3 layout, at the slow corner
+on sign-off's parasitics, core_clk ends at 2.600 ns (func) and 2.619 ns
+(shift): over the budget by less than 0.5 ps in functional mode and by 19
+ps in shift mode, within the 2.7 ns limit. The shift-mode means lie within 0.099 ns of each
+other at the slow corner (0.073 ns at typical and 0.064 ns at fast), inside
+the plan's 0.2 ns.
 
 Skew. The core_clk sinks run from the SRAM clock pins, which lead the
-flops' mean by about 0.2 ns, to a gated branch that step 6 delays. With the
-leaves of each group balanced, the ungated register tree no longer sets the
-earliest flop. On the release 3.2 layout core_clk's sinks spread 0.453 ns
-at the slow corner (flops alone 0.379 ns), within the budget.
+flops' mean by 0.21 to 0.27 ns, to a gated branch that step 6 delays. With
+the leaves of each group balanced, the ungated register tree no longer sets
+the earliest flop. On the release 3.3 layout core_clk's sinks spread 0.512
+ns at the slow corner (flops alone 0.388 ns), 12 ps over the budget and
+within the 0.6 ns limit; the SRAM pins' lead sets the excess.
 
+Release 3.2's layout measured core_clk at 2.592 ns (func) and 2.605 ns
+(shift) with a skew of 0.453 ns and shift-mode means 0.223 ns apart.
 Release 3.1's layout, balanced on the Metal4 and Metal5 layer values,
 measured core_clk at 2.719 ns (func) and 2.736 ns (shift) with a skew of
 0.600 ns; release 3.0's at 2.568 ns and 0.503 ns (runs/release_3_0.rst,
-runs/release_3_1.rst).
+runs/release_3_1.rst, runs/release_3_2.rst).
 
 Modes and scan
 --------------

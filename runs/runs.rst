@@ -316,6 +316,57 @@ other files of this folder.
      - 0
      - 0
      - 987,358
+   * - release 3.2's clock tree steps with gates raised past full nets and
+       clock wires buffered before the leaves are balanced
+     - draft of 3a04a81
+     - clock tree, stopped: the reference SRAM's clock pin hung behind a
+       leaf delay cell (0.158 pF, 0.51 ns slew), and u_timestamp's flops on
+       that net ended at 2.88 to 3.04 ns on the estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - the same with SRAM clock pins hooked only to buffers under a clock
+       buffer, without the placement settled between leaf steps
+     - draft of 3a04a81
+     - detailed routing, rejected: core_clk 2.148 to 2.734 ns in shift at the
+       slow corner on the flow's extraction, shift-mode means 0.205 ns apart,
+       skew 0.586 ns
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - release 3.3: mended sample FIFO reset (498c776), gates raised past
+       full nets, SRAM clock pins under clock buffers, placement settled
+       before each leaf step, pkt_clk matched 0.14 ns later; make signoff
+       --release in the build folder of its commit (runs/release_3_3.rst)
+     - 3a04a81, released as 72d5a94
+     - final, sign-off PASS at both grades (see runs/release_3_3.rst); own
+       clock report: core_clk 2.619 ns in shift against the 2.6 ns budget,
+       skew 0.512 ns against the plan's 0.5
+     - 0.162
+     - 0.000
+     - 0.052
+     - 0
+     - 0
+     - 985,742
+   * - useful skew 0.10 ns, a delay buffer at each SRAM clock pin that
+       leads the flops by more than 0.05 ns over the target
+     - draft after 3a04a81
+     - clock tree: core_clk target 2.367 ns, flops 2.248 to 2.469 ns on the
+       estimate, SRAM leads 0.12 to 0.243 ns, shift-mode means 2.344 to
+       2.548 ns; not routed, and its build was lost when the machine was
+       replaced
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Closure by class
 ----------------

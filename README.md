@@ -12,22 +12,22 @@ ts_clk, scan_clk), two modes (func, shift) and nine SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed release 3.2 design: eight beam SRAMs in two rows,
+The picture is the routed release 3.3 design: eight beam SRAMs in two rows,
 the reference SRAM in the middle, samples and time on the west edge, packets
 on the east edge, clocks, resets and test in the south gap. It is from the
-build of commit 42c9f79.
+build of commit 72d5a94.
 
 ## Status
 
-Release 3.2 is release 3.1's RTL, constraints and outline with the clock
-trees built again, on a placement estimate whose clock wires are fitted to
-extracted ones and with the leaves of each branch balanced. It meets the
-requirements' clock targets, which release 3.1 missed: core_clk's latest
-sink is at 2.592 ns (func) and 2.605 ns (shift) at the slow corner against
-2.7 ns, and its sinks spread 0.453 ns against 0.6 ns. Its design is commit
-42c9f79 (flow files of 41e1795 and the views of its build). In the build
-folder of 42c9f79, every stage of which was built from those files, `make
-signoff SIGNOFF_FLAGS=--release` gave (runs/release_3_2.rst):
+Release 3.3 is release 3.2 with the sample FIFO's read-side reset mended and
+the clock trees built again, laid out from RTL. Any number of rx resets
+through which core_clk is stopped now leave the block as one rx reset with
+the clocks running does; in release 3.2 an even number left the FIFO's read
+side with its old pointer, and stale words were taken as samples. Its design
+is commit 72d5a94 (RTL of 498c776, flow files of 3a04a81 and the views of
+its build). In a build folder that started empty and built every stage from
+those files, `make signoff SIGNOFF_FLAGS=--release` gave
+(runs/release_3_3.rst):
 
 ```
 SIGNOFF PASS sextans_ssb: 31 passed; not applicable: frozen, levels, faults
@@ -35,16 +35,70 @@ SIGNOFF PASS sextans_ssb_122m88: 31 passed; not applicable: frozen, levels, faul
 own checks failed: clock-report
 ```
 
-Every check that the command makes passes, and the project's own checks
+Every check that the command makes passes, and the record check passed
+against runs/signoff.csv, which was not renewed. The project's own checks
 pass but the clock report, which finds two of the plan's budgets missed
 inside the requirements' limits (see Open); both stand in signoff/pending.
-runs/signoff.csv keeps release 3.1's record, which 3.2's figures pass. No
-clean clone was rebuilt for 3.2. Release 3.1 is commit cdcd641. Release 3.0
-at 615c695 stays buildable with `make release-3-0`, release 2.0 at b15261d
-with `make release-2-0` and release 1.2 with `make release-1-2` (none run
-here). CI (`.ci/run`, empty HOME,
-clean clone of 173731d, which differs from this commit only in documents)
-passed 15 of 15 steps.
+The committed views equal those that the release build wrote. Release 3.2
+is commit 42c9f79 and release 3.1 commit cdcd641. Release 3.0 at 615c695
+stays buildable with `make release-3-0`, release 2.0 at b15261d with `make
+release-2-0` and release 1.2 with `make release-1-2` (none run here). CI
+(`.ci/run`, empty HOME, clean clone of 72d5a94, which differs from this
+commit only in documents) passed 15 of 15 steps in about 22 minutes.
+
+## Release 3.3
+
+In release 3.2 the read side of the sample FIFO learned of a write-side
+reset that a stopped core_clk had missed from a one-bit epoch that turned
+at each reset, so two resets cancelled. In release 3.3 the write side raises
+a reset request with its own reset and lowers it only when its synchronizer
+of the read side shows the read side in reset; until then it takes the read
+pointer as 0 for its full flag. The same revision changes four of the
+plan's clock tree steps: a gate is raised past full clock nets, an SRAM
+clock pin hangs only from a leaf buffer under a clock buffer, the placement
+is legalized and estimated again before each leaf step, and pkt_clk is
+matched 0.14 ns later. Ports, registers, outline, speed grades and cycle
+counts are release 3.2's.
+
+Two tests were added to the reset bench, each run at LANES 3 and 6 and at
+both grades:
+
+| Test | Release 3.2 RTL | Release 3.3 RTL | Synthesized and final netlists (LANES 3, both grades) |
+| --- | --- | --- | --- |
+| rx_reset_twice_core_clock_stopped | FAIL, 45 passed, 2 failed: after 2 and 4 resets rotator 0x12 reads 0x01000130, expected 0x0100012D | PASS, 47 passed | PASS, 47 passed |
+| rx_reset_twice_core_clock_stopped_detect | FAIL, 37 passed, 2 failed: beam 0 reported with buffer valid 1 | PASS, 39 passed | PASS, 39 passed |
+
+The other seven runs of the bench, rx_reset_core_clock_stopped among them,
+pass on the RTL and both netlists. Figures are from the release run of
+72d5a94 (sign-off's parasitics, slow corner unless named; clock figures
+from the project's clock report on sign-off's parasitics).
+
+| Target | Limit | 3.3 at 115.2 MHz | 3.3 at 122.88 MHz | 3.2 at 115.2 / 122.88 MHz | Source |
+| --- | --- | --- | --- | --- | --- |
+| Setup in func, slow / typ / fast | >= 0 | +0.688 / +3.806 / +5.418 ns | +0.162 / +3.280 / +4.896 ns | +0.726 / +3.718 / +5.362; +0.200 / +3.192 / +4.836 ns | sign-off slack |
+| Setup in shift (output setup), slow / typ / fast | >= 0 | +6.090 / +6.903 / +7.363 ns | the same | +6.475 / +7.115 / +7.477 ns | sign-off slack |
+| Hold in func, slow / typ / fast | >= 0 | +0.219 / +0.126 / +0.052 ns | the same | +0.241 / +0.132 / +0.057 ns | sign-off slack |
+| Hold in shift, fast | >= 0 | +0.055 ns | the same | +0.057 ns | sign-off slack |
+| core_clk insertion, latest sink, func / shift | <= 2.7 ns | 2.600 / 2.619 ns | the same | 2.592 / 2.605 ns | make clock-report |
+| core_clk skew, all sinks | <= 0.6 ns | 0.512 ns | the same | 0.453 ns | make clock-report |
+| Shift-mode domain means, spread | <= 0.2 ns (plan) | 0.099 ns | the same | 0.223 ns | make clock-report |
+| Crossing flops, core_clk to pkt_clk / back | <= 0.6 ns | 0.343 / 0.457 ns | the same | 0.309 / 0.330 ns | make clock-report |
+| Port register skew, pkt_clk | <= 0.521 / 0.5 ns | 0.058 ns | 0.058 ns | not recorded | sign-off clocks |
+| Power on the workload, typical corner | <= 31.46 mW (goal at 115.2 MHz) | 15.94 mW | 16.66 mW | 15.77 / 16.48 mW | sign-off power |
+| Slew, capacitance, fanout | Liberty and SDC | no pin over | no pin over | no pin over | sign-off electrical |
+| Die area (goal) | <= 2,810,000 um2 | 1857.12 x 1512.00 um, 2,807,965 um2 | the same | the same | sign-off goals |
+| Static IR drop, worst rail | <= 3% | 0.139% | 0.146% | 0.117% / 0.124% | sign-off ir |
+| DRC, LVS | 0 | 0, LVS PASS | the same | the same | sign-off drc, lvs |
+| Detect pass, `detect_cycles - 650000 / lanes` | <= 7,500 | 5,483 (222,150 cycles) | 5,483 | 5,483 | sign-off bench |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 98.4% lines, 97.6% branches; 27 of 30, 18 of 20 | the same RTL | the same | sign-off coverage, mutants |
+| Instances | about 33,000 (estimate) | 39,350 logic cells at synthesis, buffers and ties aside; 56,546 placed; cell area 985,742 um2 | the same | 39,498; 56,742; 987,387 um2 | sign-off size, final report |
+
+The project's own checks on the same build: the reset bench passes all 18
+runs on the synthesized and on the final netlist, the scan flush, the
+four-state reset check on both netlists, the outline, the hold report
+(hold-buffer share 1.48%) and the views check pass, and the bad cases of
+the views and register checks fail as they must. The clock report passes
+every requirements limit and misses two plan budgets (see Open).
 
 ## Release 3.2
 
@@ -104,7 +158,7 @@ netlist, at LANES 3 and 6 and at both grades:
 | pkt_reset_clock_stopped, pkt_reset_clock_stopped_detect | after a pkt reset with pkt_clk stopped, a request runs twice and words leave without a header or while valid is low | the link's core end leaves reset only after a pkt_clk edge has reset the pkt end; words move only while the port is out of reset |
 | detect_mask_zero | a pass that follows a mask 0 pass at once takes that pass's stamp | a pass end waits for its stamp, and a request that meets one in flight is issued again |
 | core_reset_drop | the sample offered at the fall of core_rst_n is neither taken nor counted | the reset state is sampled with the sample and carried with it; one flop takes the drop decision |
-| rx_reset_core_clock_stopped | 8 stale FIFO words are read after an rx reset through which core_clk is stopped | the read side resets again on a new write-side epoch |
+| rx_reset_core_clock_stopped | 8 stale FIFO words are read after an rx reset through which core_clk is stopped | the read side reset again on a new write-side epoch (in 3.3 on a level request, see Release 3.3) |
 
 core_reset_release_edge checks the first sample after a core reset (the
 fifth rx_clk edge, as in 3.0). The sign-off bench is unchanged. The die
@@ -246,23 +300,21 @@ runs/release_1_2.rst.
 
 ## Open
 
-No sign-off check fails on release 3.2 at either grade, and it meets the
+No sign-off check fails on release 3.3 at either grade, and it meets the
 requirements' targets. The project's clock report still misses two of the
-plan's own budgets, which lie inside the requirements' limits:
+plan's own budgets, which lie inside the requirements' limits; both stand in
+signoff/pending:
 
-- core_clk's latest sink, u_accumulator.g_sum[3].im_value[29], has an
-  insertion delay of 2.605 ns in shift mode at the slow corner, 5 ps over
-  the plan's 2.6 ns budget (2.592 ns in func; the requirements' limit is
-  2.7 ns). The gated branch that it hangs from was delayed for setup by
-  step 6 of the plan's clock tree steps.
-- In shift mode the four domains' mean insertion delays lie 0.223 ns apart
-  at the slow corner, over the plan's 0.2 ns: pkt_clk's routed mean (2.151
-  ns) lies 0.22 ns below its estimate, against 0.08 to 0.10 ns for the
-  other domains. Typical and fast are within (0.145 and 0.105 ns), and
-  sign-off's hold checks in shift mode pass (+0.057 ns at fast). A flow
-  that matched pkt_clk 0.14 ns later (ba111ab) brought the means within
-  0.063 ns but ended core_clk's latest sink at 2.681 ns, and was not
-  released (runs/release_3_2.rst). Both misses stand in signoff/pending.
+- core_clk's latest sink has an insertion delay of 2.619 ns in shift mode
+  and 2.600 ns in func at the slow corner (the func figure over by less than
+  the printed digit), against the plan's 2.6 ns budget; the requirements'
+  limit is 2.7 ns.
+- core_clk's sinks spread 0.512 ns at the slow corner, against the plan's
+  0.5 ns budget and the requirements' 0.6 ns. The flops alone spread 0.388
+  ns; the nine SRAM clock pins lead the flops' mean by 0.210 to 0.273 ns. A
+  flow that delays each leading SRAM pin by a buffer and allows 0.10 ns of
+  useful skew reached the clock tree stage with SRAM leads of 0.12 to 0.243
+  ns on the estimate, but was not routed (runs/runs.rst).
 - The detect pass's worst case, with accumulator stalls and the opening
   time stamp, is not derived in the plan; the bench's 222,150 cycles hold at
   both grades (design review S7). No synchronizer MTBF is computed at
@@ -273,7 +325,7 @@ plan's own budgets, which lie inside the requirements' limits:
   caught). Three drop a reset: u_correlator.beam_3, the acknowledge
   synchronizer's first stage and u_rotator.rotated_valid, which reload
   before any use, so the top-level bench cannot see them. The reset state
-  bench (`make reset-state`, in CI) checks that each of the 394 registers
+  bench (`make reset-state`, in CI) checks that each of the 392 registers
   that the RTL resets is known with its reset asserted and the clocks
   stopped, and after the release, and fails on each of the three
   (`make reset-state-bad`). The fourth, u_correlator.lag_base[4] inverted
@@ -291,16 +343,16 @@ plan's own budgets, which lie inside the requirements' limits:
   well as its own, so such a stage is judged only in the case of all
   resets, where the source is known.
 - Two time stamp cases outside the integration conditions fail on releases
-  1.1 to 3.1 (`make known-misses`): a request four core_clk cycles after a 2
+  1.1 to 3.3 (`make known-misses`): a request four core_clk cycles after a 2
   ns core reset, and a request after a core reset through which ts_clk was
   stopped, both get the stamp of the request before the reset. The
   integration notes rule both out.
-- Hold margin at the fast corner is 0.057 ns, just above the 0.05 ns
-  target of the post-route ECO's hold repair.
-- The release run of 3.2 was made in the build folder of its commit, whose
-  stages were all built from that commit's files; no clean clone of
-  42c9f79 was rebuilt. Earlier releases rebuilt from a clean clone gave
-  figures equal to their development builds.
+- Hold margin at the fast corner is 0.052 ns in func and 0.055 ns in
+  shift, just above the 0.05 ns target of the post-route ECO's hold repair.
+- The release run of 3.3 was made in a build folder that started empty and
+  built every stage from the files of 72d5a94 with uncommitted documents
+  beside them; no clean clone of 72d5a94 was built to GDS. Its final figures
+  and views equal those of the development build of 3a04a81.
 - The reset values of release 1.2 rest on the reference model's figures at
   the reset period of 20 ms; the RTL was simulated at the workload's period
   only.
@@ -357,6 +409,7 @@ A clone holds no tags, so releases are named by commit.
 | 3.0 | 615c695 | 122.88 MHz speed grade on the same database: accumulator prefetch, lane bias load, flow closed at 8.138 ns | runs/release_3_0.rst, runs/speed_grade_timing.rst |
 | 3.1 | cdcd641 (record 959d812) | resets of the sample FIFO and the packet link and the time stamp handshake mended, new run from RTL | runs/release_3_1.rst |
 | 3.2 | 42c9f79 | release 3.1's RTL with the clock trees rebuilt on a fitted clock wire estimate: core_clk within the requirements' insertion and skew targets | runs/release_3_2.rst |
+| 3.3 | 72d5a94 | sample FIFO read side reset by a level request and acknowledgement, so that any number of rx resets with core_clk stopped act as one; clock trees rebuilt, new run from RTL | runs/release_3_3.rst |
 
 Later RTL changes need a reason from a report, a review or a failing test.
 runs/runs.rst lists every run of the flow.
