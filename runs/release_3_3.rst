@@ -138,9 +138,9 @@ The clock report's misses are the plan's budgets; every requirements limit
 in it passes (core_clk 2.600 ns func and 2.619 ns shift against 2.7 ns,
 skew 0.512 ns against 0.6 ns, crossing flops 0.343 and 0.457 ns against
 0.6 ns). They stand in signoff/pending, which was empty when the release
-run read it. CI on a clean clone of 72d5a94 with an empty HOME passed 15 of
-15 steps, the reset bench on the RTL and on the synthesized netlist among
-them. No clean clone was built to GDS.
+run read it. CI on clean clones of 72d5a94 and of the record commit that
+follows it, each with an empty HOME, passed 15 of 15 steps, the reset
+bench on the RTL and on the synthesized netlist among them. No clean clone was built to GDS.
 
 Before and after
 ----------------

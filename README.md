@@ -43,8 +43,9 @@ The committed views equal those that the release build wrote. Release 3.2
 is commit 42c9f79 and release 3.1 commit cdcd641. Release 3.0 at 615c695
 stays buildable with `make release-3-0`, release 2.0 at b15261d with `make
 release-2-0` and release 1.2 with `make release-1-2` (none run here). CI
-(`.ci/run`, empty HOME, clean clone of 72d5a94, which differs from this
-commit only in documents) passed 15 of 15 steps in about 22 minutes.
+(`.ci/run`, empty HOME) passed 15 of 15 steps on a clean clone of 3e4b21d
+in 20 minutes, and on one of 72d5a94 before it; 3e4b21d differs from this
+commit only in the README and the release record.
 
 ## Release 3.3
 
